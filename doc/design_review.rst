@@ -1,0 +1,139 @@
+MGU design review
+=================
+
+The plan was reviewed before design work. Each finding below has a failing
+case, a severity, the fix (or the reason for none) and the test or run that
+covers it. Findings R1 to R12 came from the review of the plan. Findings S1 to
+S7 came up while the specification was written, and were reviewed the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Level 5's taps are still in flight when the next region's first beat
+       is accepted. A settings copy at that beat gives the old region's 1x1
+       texel the new format (SNORM with Kaiser followed by RGB9E5 with box).
+     - serious
+     - The working set is copied in the clock in which the previous region's
+       last texel is written and the new region's first beat is written,
+       before its first read. The datapath takes format, kernel and weights
+       from the working set only.
+     - bench ``test=settings`` (back-to-back regions changing format, kernel
+       and weights at every pair)
+   * - R2
+     - A registered ready loses a result beat when the sink drops ready, and
+       takes a beat of the next region in the cycle after beat 512.
+     - serious
+     - A two-entry skid buffer at each stream's pins, with ready taken from a
+       flip-flop.
+     - bench ``test=handshake`` (two seeds) and ``test=random``
+   * - R3
+     - WEIGHTS01 and WEIGHTS23 land about 20 clocks apart, so a region can
+       start with two old and two new weights. After ``rst_n`` a waiting source
+       gets a Kaiser region with zero weights.
+     - serious
+     - Weights are staged, a CTRL write commits them with CTRL. CTRL.ENABLE
+       resets to 0 and ``src_ready`` stays low while it is 0.
+     - bench ``test=race`` (writes in every clock of a 25-clock window, source
+       waiting across a core reset)
+   * - R4
+     - ``src_last`` on beat 300 either hangs the row scoreboard or shifts
+       every later region, without a flag.
+     - serious
+     - Regions are framed by count. ``src_last`` is checked only, and sets
+       STATUS.LAST_EARLY or STATUS.LAST_MISSING.
+     - bench ``test=framing`` (early, late and missing, each followed by a
+       checked region)
+   * - R5
+     - Renormalization at 2 clocks an operation with two Newton steps makes
+       the read-to-write path 45 clocks, over the limit of 44.
+     - serious
+     - Seed table holding 1.5 r0 and 0.5 r0^3, exactly one Newton step as one
+       product and one sum, 14 clocks, L = 34.
+     - bench ``test=workload`` measures L from the ports and fails above 44;
+       the table generator's report gives the rsqrt error over every
+       interval
+   * - R6
+     - The overlap rows of the cycle table ignored write priority, so the
+       estimates were optimistic.
+     - minor
+     - The serial bounds (1,414 and 3,460 clocks) are the guarantee.
+     - bench figures ``box_region_cycles`` and ``kaiser_region_cycles``
+   * - R7
+     - At P = 4 two 4:1 read ports cannot serve a quad.
+     - minor
+     - Four read paths, one per bank position. The RTL is built at P = 2 only
+       and stops elaboration for other values.
+     - open: no P = 4 synthesis or bench run yet
+   * - R8
+     - The result FIFO was one credit short of the L + 6 credit loop.
+     - minor
+     - Depth ceil((L + 6) x outputs per clock) = 20 texels.
+     - bench ``test=workload`` reads STALLS (0 with ``res_ready`` held high)
+   * - R9
+     - A synchronous reset behind a closed clock gate never acts, so a valid
+       bit keeps a random value through reset.
+     - minor
+     - Valid bits and control flip-flops sit on the ungated clock.
+     - gate-level runs from random starts, four-state run after reset
+   * - R10
+     - ``res_last`` and ``res_level`` are unknown after reset.
+     - minor
+     - Forced to 0 while ``res_valid`` is low.
+     - bench ``test=core_reset``, four-state run after reset
+   * - R11
+     - A flow SDC that holds ``scan_en`` leaves shift hold paths through the
+       clock gates unrepaired.
+     - minor
+     - The flow SDC leaves ``scan_en`` free; only the sign-off modes set it.
+     - sign-off timing in ``shift`` at FF
+   * - R12
+     - The SRAM read path used a 5% derate, although the SRAM has only a
+       typical view.
+     - minor
+     - 10% derate on the SRAM instances.
+     - placed timing report, SRAM read path
+   * - S1
+     - In rsqrt, scaling B by 2^(-3k) before the step overflows the 8-bit
+       exponent for s below about 2^-85, which filtered SNORM data can reach
+       after cancellation.
+     - serious
+     - The step runs on u in [1, 4), and r is scaled by 2^-k afterwards. The
+       result is unchanged wherever the plan's form does not overflow.
+     - model self-test, bench ``test=extremes`` (tiny vectors)
+   * - S2
+     - The plan's 16 scan ports give the ``pclk`` domain no chain of its own
+       beside 16 core chains.
+     - minor
+     - 17 scan ports, bit 16 for the ``pclk`` chain.
+     - floorplan and scan check after stitching
+   * - S3
+     - sRGB encode by 255 parallel comparisons in each of three channels
+       costs several thousand cells.
+     - minor
+     - A bin table on the exponent and six fraction bits gives a base code
+       and at most two thresholds, so two compares remain. The results are
+       the same.
+     - model self-test (against counting thresholds), bench runs with sRGB
+   * - S4
+     - The pipeline latency and credit waits are internal, and the bench may
+       not look inside the design.
+     - minor
+     - L is measured from the ports by the level 4 to level 5 interval
+       (MGU interface, Throughput and latency). Credit waits are counted in
+       the STALLS register.
+     - bench ``test=workload``
+   * - S5
+     - sRGB alpha (c/255) and SNORM (c/127) tables would add eight 256-entry
+       tables to the decoders.
+     - minor
+     - Both quotients are the input byte repeated in binary, so they are
+       normalized and rounded without a table. A tie cannot occur.
+     - model self-test, bench runs with sRGB and SNORM
