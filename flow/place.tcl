@@ -1,0 +1,42 @@
+source flow/setup.tcl
+read_db build/datapath/mgu.odb
+read_sdc constraints/mgu_flow.sdc
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set out build/place
+file mkdir $out
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -density 0.65
+
+# SCAN CHAINS
+source flow/scan_chains.tcl
+
+# REPAIR AT SS WITH IDEAL CLOCKS
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# SUPPLY AND CONSTRAINT CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+# check_setup returns 1 when it finds nothing.
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  error "unconstrained endpoints after placement"
+}
+
+# FUNCTIONAL TIMING AT SS
+estimate_parasitics -placement
+# The report takes the functional mode, in which scan_en is held at 0.
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_design_area >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $out/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $out/timing.rpt
+puts [exec head -4 $out/timing.rpt]
+
+write_db $out/mgu.odb

@@ -1,0 +1,277 @@
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/mgu.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.6) > 0.005} {
+  fail "die aspect [format %.4f $aspect], expected 1.6"
+}
+set handle [open build/floorplan/floorplan.rpt]
+set floorplan [read $handle]
+close $handle
+if {![regexp {utilization_pct\s+([0-9.]+)} $floorplan -> utilization]} {
+  error "no utilization in the floorplan report"
+}
+if {abs($utilization - 54.0) > 0.5} {
+  fail "starting utilization $utilization%, expected 54%"
+}
+
+# LEVEL BUFFER SRAMS
+# Expected row, orientation and pair order of every bank.
+set expected {
+  a0 {south MY 0} b0 {south R0 1} a2 {south MY 2} b2 {south R0 3}
+  a1 {north R180 0} b1 {north MX 1} a3 {north R180 2} b3 {north MX 3}
+}
+set halo_x [expr {1.0 * $dbu}]
+set halo_y [expr {1.08 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^u_level_buffers\.u_bank_([ab][0-3])\.} [$inst getName] -> bank]} {
+    fail "unexpected macro [$inst getName]"
+    continue
+  }
+  dict set macros $bank $inst
+}
+if {[dict size $macros] != 8} {
+  fail "[dict size $macros] level-buffer SRAMs, expected 8"
+}
+dict for {bank place} $expected {
+  if {![dict exists $macros $bank]} continue
+  lassign $place row orient order
+  set inst [dict get $macros $bank]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+    fail "SRAM $bank is not fixed"
+  }
+  if {[$inst getOrient] ne $orient} {
+    fail "SRAM $bank is [$inst getOrient], expected $orient"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "SRAM $bank leaves the core"
+  }
+  if {$row eq "south" && [$box yMin] - [$core yMin] > $row_height} {
+    fail "SRAM $bank is not on the south edge of the core"
+  }
+  if {$row eq "north" && [$core yMax] - [$box yMax] > $row_height} {
+    fail "SRAM $bank is not on the north edge of the core"
+  }
+  dict set boxes $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {west east} {a0 b0 a2 b2 a1 b1 a3 b3} {
+  if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
+  set channel [um [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]]
+  if {$channel < 5.5 || $channel > 6.5} {
+    fail "pin channel between $west and $east is [format %.3f $channel] um, expected about 6"
+  }
+}
+foreach {west east} {b0 a2 b1 a3} {
+  if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
+  if {[lindex [dict get $boxes $west] 2] > [lindex [dict get $boxes $east] 0]} {
+    fail "SRAM $west is not west of $east"
+  }
+}
+if {[dict exists $boxes a0] && [lindex [dict get $boxes a0] 0] - [$core xMin] > $row_height} {
+  fail "the SRAM rows do not start at the west edge of the core"
+}
+
+# KEEP-OUTS
+set intruders [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict for {bank sram} $boxes {
+    lassign $sram left bottom right top
+    if {[$box xMax] > $left - $halo_x && [$box xMin] < $right + $halo_x && [$box yMax] > $bottom - $halo_y && [$box yMin] < $top + $halo_y} {
+      dict lappend intruders $bank [$inst getName]
+    }
+  }
+}
+dict for {bank names} $intruders {
+  fail "[llength $names] cells lie in the halo of SRAM $bank, first [lindex $names 0]"
+}
+
+# PIN SIDES
+set south_top [expr {[$core yMin] + 42 * $dbu}]
+set north_bottom [expr {[$core yMax] - 42 * $dbu}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$layer ni {M2 M3 M4 M5 M6 M7}} {
+    fail "port $name is on $layer, outside the signal layers"
+  }
+  if {[string match src_* $name]} {
+    if {[$box xMin] != [$die xMin] || $y < $south_top || $y > $north_bottom} {
+      fail "port $name is not on the west edge between the SRAM rows"
+    }
+  } elseif {[string match res_* $name]} {
+    if {[$box xMax] != [$die xMax]} {
+      fail "port $name is not on the east edge"
+    }
+  } elseif {[string match scan_* $name]} {
+    if {[$box yMax] != [$die yMax]} {
+      fail "port $name is not on the north edge"
+    }
+  } elseif {$name in {clk rst_n pclk presetn} || [string match apb_* $name]} {
+    if {[$box yMin] != [$die yMin] || $x > [$die xMin] + [$die dx] / 2} {
+      fail "port $name is not on the south edge of the west half"
+    }
+  } else {
+    fail "port $name has no assigned side"
+  }
+}
+
+# SUPPLY LAYERS
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $layers $layer]} {
+      fail "$net_name has no $layer straps"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[[$pin_box getTechLayer] getName] ne "M9"} {
+          fail "$net_name pin on [[$pin_box getTechLayer] getName], expected M9"
+        }
+      }
+    }
+  }
+}
+set handle [open flow/place.tcl]
+set settings [read $handle]
+close $handle
+if {![regexp -line {^set_routing_layers -signal M2-M7 } $settings]} {
+  fail "placement does not estimate signals on M2 to M7"
+}
+
+# DATAPATH SLOTS
+set handle [open build/datapath/slots.tsv]
+set slots 0
+while {[gets $handle line] >= 0} {
+  if {[llength [split $line \t]] != 4} {
+    error "unreadable slot line: $line"
+  }
+  lassign [split $line \t] name x y orient
+  set inst [$block findInst $name]
+  incr slots
+  if {$inst eq "NULL"} {
+    fail "datapath register $name is missing"
+    continue
+  }
+  lassign [$inst getLocation] actual_x actual_y
+  if {$actual_x != $x || $actual_y != $y || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+    fail "datapath register $name is off its slot"
+  }
+}
+close $handle
+if {$slots == 0} {
+  fail "no datapath slots"
+}
+
+# SCAN CHAINS
+# A chain is followed from its scan input through SI and QN, across any buffers, to its scan output.
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+      lappend loads {*}[loads_through_buffers [$output getNet]]
+    } else {
+      lappend loads [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list port $bterm]
+  }
+  return $loads
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[string match DFF* $master] && ![regexp {^u_(clk_reset|pclk_reset|core_reset_pclk)_sync\.} [$inst getName]]} {
+    fail "flip-flop [$inst getName] is not a scan flop"
+  }
+}
+set chained 0
+for {set chain 0} {$chain < 17} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set next {}
+    foreach load [loads_through_buffers $net] {
+      lassign $load kind term
+      if {$kind eq "pin" && [[$term getMTerm] getName] eq "SI"} {
+        lappend next $term
+      }
+    }
+    if {[llength $next] != 1} break
+    set last [[lindex $next 0] getInst]
+    set net [[$last findITerm QN] getNet]
+    incr length
+    if {$length > $scan_flops} {
+      fail "chain $chain loops"
+      break
+    }
+  }
+  set ends {}
+  foreach load [loads_through_buffers $net] {
+    lassign $load kind term
+    if {$kind eq "port"} {
+      lappend ends [$term getName]
+    }
+  }
+  if {"scan_out\[$chain\]" ni $ends} {
+    fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
+  }
+  if {$last ne "" && [string match *sync.stage1_q* [$last getName]]} {
+    fail "chain $chain ends on synchronizer [$last getName]"
+  }
+  incr chained $length
+}
+if {$chained != $scan_flops} {
+  fail "chains hold $chained of $scan_flops scan flops"
+}
+
+puts "checked $database: $slots datapath slots, $chained flops in 17 chains, $failures failures"
+if {$failures} {
+  exit 1
+}
