@@ -12,7 +12,7 @@ set twins {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
-set unscanned {u_clk_reset_sync.* u_pclk_reset_sync.* u_core_reset_pclk_sync.*}
+set unscanned {u_clk_reset_sync.* u_result_reset_sync.* u_pclk_reset_sync.* u_core_reset_pclk_sync.*}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-if {[llength $kept] != 6} {
-  error "expected the 6 reset synchronizer flops to stay unscanned, found [llength $kept]: $kept"
+if {[llength $kept] != 8} {
+  error "expected the 8 reset synchronizer flops to stay unscanned, found [llength $kept]: $kept"
 }
 set report [open $out/scan.rpt w]
 puts $report "scan_flops $swapped"

@@ -506,12 +506,36 @@ module mgu #(
     .out_data  (result)
   );
 
+  // RESULT PORT RESET
+  // The port has a reset synchronizer of its own beside the pins, so that its
+  // gating stays off the core reset tree. Both release on the same edge.
+  wire result_reset_n;
+
+  mgu_reset_sync u_result_reset_sync (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .sync_reset_n  (result_reset_n)
+  );
+
   // The synchronized reset forces the port low at once on rst_n.
-  assign res_valid = result_valid & core_reset_n;
-  assign res_data = result[63:0] & {64{core_reset_n}};
-  assign res_level = result[66:64] & {3{core_reset_n}};
-  assign res_last = result[67] & core_reset_n;
-  assign region_finished = res_valid & res_ready & (res_level == 3'd5);
+  assign res_valid = result_valid & result_reset_n;
+  assign res_data = result[63:0] & {64{result_reset_n}};
+  assign res_level = result[66:64] & {3{result_reset_n}};
+  assign res_last = result[67] & result_reset_n;
+
+  // LEVEL 5 BEAT TAKEN
+  // Registered at the port, so res_ready does not cross the die to REGIONS.
+  reg region_finished_q;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      region_finished_q <= 1'b0;
+    end else begin
+      region_finished_q <= res_valid & res_ready & (res_level == 3'd5);
+    end
+  end
+
+  assign region_finished = region_finished_q;
 
   // SCAN
   // Chains are stitched after synthesis. scan_in is unused here.
