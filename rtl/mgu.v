@@ -245,6 +245,7 @@ module mgu #(
   wire [31:0] pair_even;
   wire [1:0]  tag_row;
   wire        tag_half;
+  wire        tag_half_next;
 
   mgu_level_buffers u_level_buffers (
     .clk                (clk),
@@ -271,7 +272,8 @@ module mgu #(
     .pair_odd           (pair_odd),
     .pair_even          (pair_even),
     .tag_row            (tag_row),
-    .tag_half           (tag_half)
+    .tag_half           (tag_half),
+    .tag_half_next      (tag_half_next)
   );
 
   // DECODE
@@ -335,6 +337,7 @@ module mgu #(
     .in_valid  (odd_valid),
     .in_row    (tag_row),
     .in_half   (tag_half),
+    .in_half_next (tag_half_next),
     .tap_odd   (odd_channel0),
     .tap_even  (even_channel0),
     .kernel    (kernel),
@@ -353,6 +356,7 @@ module mgu #(
     .in_valid  (odd_valid),
     .in_row    (tag_row),
     .in_half   (tag_half),
+    .in_half_next (tag_half_next),
     .tap_odd   (odd_channel1),
     .tap_even  (even_channel1),
     .kernel    (kernel),
@@ -371,6 +375,7 @@ module mgu #(
     .in_valid  (odd_valid),
     .in_row    (tag_row),
     .in_half   (tag_half),
+    .in_half_next (tag_half_next),
     .tap_odd   (odd_channel2),
     .tap_even  (even_channel2),
     .kernel    (kernel),
@@ -389,6 +394,7 @@ module mgu #(
     .in_valid  (odd_valid),
     .in_row    (tag_row),
     .in_half   (tag_half),
+    .in_half_next (tag_half_next),
     .tap_odd   (odd_channel3),
     .tap_even  (even_channel3),
     .kernel    (kernel),

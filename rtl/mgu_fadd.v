@@ -39,21 +39,23 @@ module mgu_fadd (
   // OPERANDS
   wire        a_zero = (a[22:15] == 8'd0);
   wire        b_zero = (b[22:15] == 8'd0);
-  wire [22:0] a_magnitude = a_zero ? 23'd0 : a[22:0];
-  wire [22:0] b_magnitude = b_zero ? 23'd0 : b[22:0];
+  wire [15:0] a_significand = a_zero ? 16'd0 : {1'b1, a[14:0]};
+  wire [15:0] b_significand = b_zero ? 16'd0 : {1'b1, b[14:0]};
   wire        b_sign = b[23] ^ subtract;
+  wire        effective_subtract = a[23] ^ b_sign;
 
-  // COMPARE AND SWAP
-  wire [32:0] compare = fast_add({9'd0, a_magnitude}, {9'h1FF, ~b_magnitude}, 1'b1);
-  wire        swap = ~compare[32];
-  wire [32:0] difference_ab = fast_add({24'd0, a_magnitude[22:15]}, {24'hFFFFFF, ~b_magnitude[22:15]}, 1'b1);
-  wire [32:0] difference_ba = fast_add({24'd0, b_magnitude[22:15]}, {24'hFFFFFF, ~a_magnitude[22:15]}, 1'b1);
+  // EXPONENT DIFFERENCE AND SWAP
+  // Only the exponents decide the swap, so with equal exponents the far
+  // path can see a negative difference. The near path covers that case.
+  wire [32:0] difference_ab = fast_add({24'd0, a[22:15]}, {24'hFFFFFF, ~b[22:15]}, 1'b1);
+  wire [32:0] difference_ba = fast_add({24'd0, b[22:15]}, {24'hFFFFFF, ~a[22:15]}, 1'b1);
+  wire        swap = difference_ab[8];
   wire [7:0]  distance = swap ? difference_ba[7:0] : difference_ab[7:0];
-  wire [22:0] larger = swap ? b_magnitude : a_magnitude;
-  wire [22:0] smaller = swap ? a_magnitude : b_magnitude;
+  wire [7:0]  larger_exponent = swap ? b[22:15] : a[22:15];
+  wire [15:0] larger_significand = swap ? b_significand : a_significand;
+  wire [15:0] smaller_significand = swap ? a_significand : b_significand;
   wire        larger_sign = swap ? b_sign : a[23];
-  wire [15:0] larger_significand = {(larger[22:15] != 8'd0), larger[14:0]};
-  wire [15:0] smaller_significand = {(smaller[22:15] != 8'd0), smaller[14:0]};
+  wire [32:0] exponent_down = fast_add({24'd0, larger_exponent}, 32'hFFFFFFFF, 1'b0);
 
   // ALIGN
   // The smaller significand keeps a guard and a round bit, and every bit
@@ -69,14 +71,41 @@ module mgu_fadd (
 
   wire aligned_sticky = |(smaller_significand & lost_mask);
 
+  // NEAR PATH DIFFERENCE
+  // Every candidate difference is formed from the unswapped operands in
+  // half units of the larger operand, and the exponents pick one.
+  wire [32:0] near_ab = fast_add({15'd0, a_significand, 1'b0}, {15'h7FFF, ~b_significand, 1'b1}, 1'b1);
+  wire [32:0] near_ba = fast_add({15'd0, b_significand, 1'b0}, {15'h7FFF, ~a_significand, 1'b1}, 1'b1);
+  wire [32:0] near_a_over = fast_add({15'd0, a_significand, 1'b0}, {16'hFFFF, ~b_significand}, 1'b1);
+  wire [32:0] near_b_over = fast_add({15'd0, b_significand, 1'b0}, {16'hFFFF, ~a_significand}, 1'b1);
+  wire        exponent_equal = (a[22:15] == b[22:15]);
+  wire        near_b_larger = exponent_equal ? near_ab[17] : swap;
+  reg  [16:0] near_difference;
+
+  always @* begin
+    case ({exponent_equal, near_b_larger})
+      2'b11: near_difference = near_ba[16:0];
+      2'b10: near_difference = near_ab[16:0];
+      2'b01: near_difference = near_b_over[16:0];
+      default: near_difference = near_a_over[16:0];
+    endcase
+  end
+
+  // A near difference with its top bit at 16 has not cancelled and goes
+  // to the far path, which rounds it.
+  wire exponents_close = (difference_ab[8:0] == 9'h000) | (difference_ab[8:0] == 9'h001) | (difference_ab[8:0] == 9'h1FF);
+  wire near = effective_subtract & exponents_close & ~near_difference[16];
+
   // STAGE 1: ALIGNED OPERANDS
   reg        s1_valid;
   reg        s1_sign;
   reg        s1_subtract;
+  reg        s1_near;
   reg [7:0]  s1_exponent;
   reg [15:0] s1_larger;
   reg [17:0] s1_smaller;
   reg        s1_sticky;
+  reg [15:0] s1_near_difference;
   wire       s1_clk;
 
   mgu_clock_gate u_s1_gate (
@@ -94,85 +123,79 @@ module mgu_fadd (
     end
   end
 
+  // The exponent is registered one lower for a subtraction, where the
+  // top bit of the difference sits one place lower.
   always @(posedge s1_clk) begin
-    s1_sign <= larger_sign;
-    s1_subtract <= a[23] ^ b_sign;
-    s1_exponent <= larger[22:15];
+    s1_sign <= near ? (near_b_larger ? b_sign : a[23]) : larger_sign;
+    s1_subtract <= effective_subtract;
+    s1_near <= near;
+    s1_exponent <= effective_subtract ? exponent_down[7:0] : larger_exponent;
     s1_larger <= larger_significand;
     s1_smaller <= aligned;
     s1_sticky <= aligned_sticky;
+    s1_near_difference <= near_difference[15:0];
   end
 
-  // ADD OR SUBTRACT
-  // The larger operand is never below the smaller one, so the difference
-  // is never negative.
-  wire [19:0] larger_field = {1'b0, s1_larger, 3'b000};
-  wire [19:0] smaller_field = {1'b0, s1_smaller, s1_sticky} ^ {20{s1_subtract}};
-  wire [32:0] total_sum = fast_add({12'd0, larger_field}, {12'd0, smaller_field}, s1_subtract);
-  wire [19:0] total = total_sum[19:0];
+  // FAR PATH ADD AND ROUND
+  // The top bit lands on one of two places (19 or 18 for a sum, 18 or 17
+  // for a difference). Both sums carry a half unit at their own place, and
+  // the lower one tells which place holds, so the round needs no increment
+  // after the add.
+  wire [20:0] larger_field = {2'b00, s1_larger, 3'b000};
+  wire [20:0] smaller_field = {2'b00, s1_smaller, s1_sticky} ^ {21{s1_subtract}};
+  wire [20:0] inject_low = s1_subtract ? 21'd2 : 21'd4;
+  wire [20:0] inject_high = s1_subtract ? 21'd4 : 21'd8;
+  wire [20:0] low_save = larger_field ^ smaller_field ^ inject_low;
+  wire [20:0] low_carry = (larger_field & smaller_field) | (larger_field & inject_low) | (smaller_field & inject_low);
+  wire [20:0] high_save = larger_field ^ smaller_field ^ inject_high;
+  wire [20:0] high_carry = (larger_field & smaller_field) | (larger_field & inject_high) | (smaller_field & inject_high);
+  wire [32:0] low_sum = fast_add({11'd0, low_save}, {10'd0, low_carry, 1'b0}, s1_subtract);
+  wire [32:0] high_sum = fast_add({11'd0, high_save}, {10'd0, high_carry, 1'b0}, s1_subtract);
 
-  // FAR PATH: TOP BIT AT 19, 18 OR 17, ROUNDED
-  // With an alignment distance of 2 or more the total is above half the
-  // larger operand, so its top bit is at 17 or higher.
-  wire [1:0]  top_position = total[19] ? 2'd2 : (total[18] ? 2'd1 : 2'd0);
-  wire        far = total[19] | total[18] | total[17];
-  reg  [15:0] kept;
-  reg         guard;
-  reg         sticky;
+  wire        high = s1_subtract ? (low_sum[19] | low_sum[18]) : (low_sum[20] | low_sum[19]);
+  wire        round_carry = s1_subtract ? high_sum[19] : high_sum[20];
+  reg  [14:0] far_fraction;
+  reg         far_tie;
 
+  // A tie leaves the guard bit clear and nothing below it, and then the
+  // kept value is made even.
   always @* begin
-    case (top_position)
-      2'd2: begin
-        kept = total[19:4];
-        guard = total[3];
-        sticky = |total[2:0];
+    case ({s1_subtract, high})
+      2'b01: begin
+        far_fraction = high_sum[18:4];
+        far_tie = (high_sum[3:0] == 4'd0);
       end
-      2'd1: begin
-        kept = total[18:3];
-        guard = total[2];
-        sticky = |total[1:0];
+      2'b00: begin
+        far_fraction = low_sum[17:3];
+        far_tie = (low_sum[2:0] == 3'd0);
+      end
+      2'b11: begin
+        far_fraction = high_sum[17:3];
+        far_tie = (high_sum[2:0] == 3'd0);
       end
       default: begin
-        kept = total[17:2];
-        guard = total[1];
-        sticky = total[0];
+        far_fraction = low_sum[16:2];
+        far_tie = (low_sum[1:0] == 2'd0);
       end
     endcase
   end
 
-  wire        round_up = guard & (sticky | kept[0]);
-  wire [32:0] rounded = fast_add({16'd0, kept}, 32'd0, round_up);
-  wire        round_carry = rounded[16];
-
-  // The larger exponent is at least 1 here, so the far result flushes only
-  // from exponent 1 with the top bit at 17 and no rounding carry.
+  // Only the lower place can fall to exponent 0, which flushes.
   wire [32:0] exponent_up = fast_add({24'd0, s1_exponent}, 32'd0, 1'b1);
   wire [32:0] exponent_up_two = fast_add({24'd0, s1_exponent}, 32'd1, 1'b1);
-  wire [32:0] exponent_down = fast_add({24'd0, s1_exponent}, 32'hFFFFFFFF, 1'b0);
-  reg  [7:0]  far_exponent;
+  wire [7:0]  far_exponent = high ? (round_carry ? exponent_up_two[7:0] : exponent_up[7:0]) : s1_exponent;
+  wire        far_flush = ~high & (s1_exponent == 8'd0);
+  wire [23:0] far_result = far_flush ? 24'd0 : {s1_sign, far_exponent, far_fraction[14:1], far_fraction[0] & ~far_tie};
 
-  always @* begin
-    case ({top_position, round_carry})
-      3'b101: far_exponent = exponent_up_two[7:0];
-      3'b100: far_exponent = exponent_up[7:0];
-      3'b011: far_exponent = exponent_up[7:0];
-      3'b010: far_exponent = s1_exponent;
-      3'b001: far_exponent = s1_exponent;
-      default: far_exponent = exponent_down[7:0];
-    endcase
-  end
-
-  wire        far_flush = (far_exponent == 8'd0);
-  wire [23:0] far_result = far_flush ? 24'd0 : {s1_sign, far_exponent, round_carry ? 15'd0 : rounded[14:0]};
-
-  // NEAR PATH: CANCELLATION, EXACT
-  // A top bit below 17 needs an alignment distance of 0 or 1, so the total
-  // holds at most 15 significant bits and needs no rounding.
-  wire [15:0] near_field = {total[16:2], 1'b1};
+  // NEAR PATH NORMALIZE
+  wire [15:0] near_field = {s1_near_difference[15:1], 1'b1};
   wire [7:0]  pair_zero;
   wire [3:0]  nibble_zero;
   wire [1:0]  byte_zero;
-  wire [3:0]  near_shift;
+  wire        shift_eight;
+  wire        shift_four;
+  wire        shift_two;
+  wire        shift_one;
   genvar      group;
 
   // leading zeros from group flags
@@ -184,21 +207,21 @@ module mgu_fadd (
   end
   assign byte_zero[1] = nibble_zero[3] & nibble_zero[2];
   assign byte_zero[0] = nibble_zero[1] & nibble_zero[0];
-  assign near_shift[3] = byte_zero[1];
-  assign near_shift[2] = near_shift[3] ? nibble_zero[1] : nibble_zero[3];
-  assign near_shift[1] = pair_zero[{~near_shift[3], ~near_shift[2], 1'b1}];
-  assign near_shift[0] = ~near_field[{~near_shift[3], ~near_shift[2], ~near_shift[1], 1'b1}];
+  assign shift_eight = byte_zero[1];
+  assign shift_four = shift_eight ? nibble_zero[1] : nibble_zero[3];
+  assign shift_two = pair_zero[{~shift_eight, ~shift_four, 1'b1}];
+  assign shift_one = ~near_field[{~shift_eight, ~shift_four, ~shift_two, 1'b1}];
 
-  // The near result flushes when the shift reaches the larger exponent less 2.
-  wire [16:0] near_normal = total[16:0] << near_shift;
-  wire [32:0] exponent_down_two = fast_add({24'd0, s1_exponent}, 32'hFFFFFFFD, 1'b1);
-  wire [32:0] near_exponent = fast_add({24'd0, exponent_down_two[7:0]}, {28'hFFFFFFF, ~near_shift}, 1'b1);
-  wire        near_zero = (total[16:2] == 15'd0);
-  wire        shift_reaches = (exponent_down_two[9:4] == 6'd0) & (near_shift >= exponent_down_two[3:0]);
-  wire        near_flush = near_zero | exponent_down_two[9] | shift_reaches;
-  wire [23:0] near_result = near_flush ? 24'd0 : {s1_sign, near_exponent[7:0], near_normal[15:1]};
+  wire [3:0]  near_shift = {shift_eight, shift_four, shift_two, shift_one};
 
-  wire [23:0] rounded_sum = far ? far_result : near_result;
+  // The registered exponent is already one below the larger one.
+  wire [15:0] near_normal = s1_near_difference << near_shift;
+  wire [32:0] near_exponent = fast_add({24'd0, s1_exponent}, {28'hFFFFFFF, ~near_shift}, 1'b1);
+  wire        near_zero = (s1_near_difference == 16'd0);
+  wire        near_flush = near_zero | near_exponent[9] | (near_exponent[9:0] == 10'd0);
+  wire [23:0] near_result = near_flush ? 24'd0 : {s1_sign, near_exponent[7:0], near_normal[14:0]};
+
+  wire [23:0] rounded_sum = s1_near ? near_result : far_result;
 
   // STAGE 2: ROUNDED SUM
   reg        s2_valid;

@@ -6,6 +6,7 @@ module mgu_filter_lane (
   input  wire        in_valid,
   input  wire [1:0]  in_row,
   input  wire        in_half,
+  input  wire        in_half_next,  // half of the tap in the next clock
   input  wire [23:0] tap_odd,
   input  wire [23:0] tap_even,
   input  wire        kernel,
@@ -44,6 +45,30 @@ module mgu_filter_lane (
     weight3_q <= kernel ? weight3 : BOX_WEIGHT;
   end
 
+  // HORIZONTAL WEIGHT PAIR
+  // The pair for a tap is picked one clock ahead from the half tag of the
+  // next tap, so the multipliers see a registered weight. The pair reloads
+  // in every clock without a tap, which picks up new settings as early as
+  // the lane copy does.
+  reg  [11:0] hmul_odd_weight_q;
+  reg  [11:0] hmul_even_weight_q;
+  reg         hmul_half_q;
+  wire        pair_load = ~in_valid | (in_half_next ^ hmul_half_q);
+  wire        pair_clk;
+
+  mgu_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_load),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    hmul_half_q <= in_half_next;
+    hmul_odd_weight_q <= kernel ? (in_half_next ? weight2 : weight0) : BOX_WEIGHT;
+    hmul_even_weight_q <= kernel ? (in_half_next ? weight3 : weight1) : BOX_WEIGHT;
+  end
+
   // HORIZONTAL PRODUCTS
   // The odd tap takes w0 or w2 and the even tap w1 or w3. Both products
   // leave in the same clock, so the odd multiplier's valid serves both.
@@ -59,7 +84,7 @@ module mgu_filter_lane (
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .a         (tap_odd),
-    .b         ({12'd0, in_half ? weight2_q : weight0_q}),
+    .b         ({12'd0, hmul_odd_weight_q}),
     .out_valid (hmul_valid),
     .product   (hmul_odd_product)
   );
@@ -72,7 +97,7 @@ module mgu_filter_lane (
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .a         (tap_even),
-    .b         ({12'd0, in_half ? weight3_q : weight1_q}),
+    .b         ({12'd0, hmul_even_weight_q}),
     /* verilator lint_off PINCONNECTEMPTY */
     .out_valid (),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -120,20 +145,23 @@ module mgu_filter_lane (
   // HORIZONTAL ROW SUM
   // Kaiser holds the first pair and adds it to the second. The box row is
   // its only pair plus zero, which keeps the path length of both kernels.
+  // For the box the hold register is cleared in clocks without a tap, so
+  // no kernel mask sits on the adder's input.
   wire        pair_hold = hsum_valid & kernel_q & ~half_q[4];
   wire        hrow_start = hsum_valid & (~kernel_q | half_q[4]);
+  wire        pair_clear = ~in_valid & ~kernel;
   reg  [23:0] hold_pair_q;
   wire        hold_pair_clk;
 
   mgu_clock_gate u_hold_pair_gate (
     .clk       (clk),
-    .enable    (pair_hold),
+    .enable    (pair_hold | pair_clear),
     .scan_en   (scan_en),
     .gated_clk (hold_pair_clk)
   );
 
   always @(posedge hold_pair_clk) begin
-    hold_pair_q <= hsum_sum;
+    hold_pair_q <= pair_hold ? hsum_sum : 24'd0;
   end
 
   wire        hrow_valid;
@@ -145,17 +173,30 @@ module mgu_filter_lane (
     .scan_en   (scan_en),
     .in_valid  (hrow_start),
     .a         (hsum_sum),
-    .b         (hold_pair_q & {24{kernel_q}}),
+    .b         (hold_pair_q),
     .subtract  (1'b0),
     .out_valid (hrow_valid),
     .sum       (hrow_sum)
   );
 
-  // VERTICAL PRODUCT
-  reg [11:0] row_weight;
+  // VERTICAL WEIGHT
+  // The row weight is picked while the row is in the first stage of the
+  // row sum, so the multiplier sees a registered weight.
+  reg         hrow_busy_q;
+  reg  [11:0] row_weight;
+  reg  [11:0] vmul_weight_q;
+  wire        vmul_weight_clk;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      hrow_busy_q <= 1'b0;
+    end else begin
+      hrow_busy_q <= hrow_start;
+    end
+  end
 
   always @* begin
-    case (row_q[6])
+    case (row_q[5])
       2'd0: row_weight = weight0_q;
       2'd1: row_weight = weight1_q;
       2'd2: row_weight = weight2_q;
@@ -163,6 +204,18 @@ module mgu_filter_lane (
     endcase
   end
 
+  mgu_clock_gate u_vmul_weight_gate (
+    .clk       (clk),
+    .enable    (hrow_busy_q),
+    .scan_en   (scan_en),
+    .gated_clk (vmul_weight_clk)
+  );
+
+  always @(posedge vmul_weight_clk) begin
+    vmul_weight_q <= row_weight;
+  end
+
+  // VERTICAL PRODUCT
   wire        vmul_valid;
   wire [23:0] vmul_product;
 
@@ -174,7 +227,7 @@ module mgu_filter_lane (
     .scan_en   (scan_en),
     .in_valid  (hrow_valid),
     .a         (hrow_sum),
-    .b         ({12'd0, row_weight}),
+    .b         ({12'd0, vmul_weight_q}),
     .out_valid (vmul_valid),
     .product   (vmul_product)
   );
@@ -213,7 +266,8 @@ module mgu_filter_lane (
   );
 
   // FINAL SUM
-  // Kaiser holds rows 0 and 1 and adds rows 2 and 3. The box adds zero.
+  // Kaiser holds rows 0 and 1 and adds rows 2 and 3. The box adds zero,
+  // from a hold register cleared like the pair hold.
   wire        upper_hold = vsum_valid & kernel_q & ~row_q[10][1];
   wire        final_start = vsum_valid & (~kernel_q | row_q[10][1]);
   reg  [23:0] hold_upper_q;
@@ -221,13 +275,13 @@ module mgu_filter_lane (
 
   mgu_clock_gate u_hold_upper_gate (
     .clk       (clk),
-    .enable    (upper_hold),
+    .enable    (upper_hold | pair_clear),
     .scan_en   (scan_en),
     .gated_clk (hold_upper_clk)
   );
 
   always @(posedge hold_upper_clk) begin
-    hold_upper_q <= vsum_sum;
+    hold_upper_q <= upper_hold ? vsum_sum : 24'd0;
   end
 
   mgu_fadd u_final (
@@ -236,7 +290,7 @@ module mgu_filter_lane (
     .scan_en   (scan_en),
     .in_valid  (final_start),
     .a         (vsum_sum),
-    .b         (hold_upper_q & {24{kernel_q}}),
+    .b         (hold_upper_q),
     .subtract  (1'b0),
     .out_valid (out_valid),
     .sum       (result)

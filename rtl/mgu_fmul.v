@@ -170,17 +170,21 @@ module mgu_fmul #(
     end
   endgenerate
 
-  wire [32:0] product_sum = fast_add({{(32-PRODUCT_WIDTH){1'b0}}, tree[LAST]}, {{(32-PRODUCT_WIDTH){1'b0}}, tree[LAST + 1]}, 1'b0);
-  wire [PRODUCT_WIDTH-1:0] exact_product = product_sum[PRODUCT_WIDTH-1:0];
+  // NORMALIZE BOTH ROWS
+  // Every row of the tree is below the exact product, so the two rows can
+  // be shifted before they are added and nothing is lost off the top. The
+  // shift comes from the weight alone and is ready before the tree ends.
+  wire [NORMAL_WIDTH-1:0] sum_row = {{(NORMAL_WIDTH-PRODUCT_WIDTH){1'b0}}, tree[LAST]} << normalize_shift;
+  wire [NORMAL_WIDTH-1:0] carry_row = {{(NORMAL_WIDTH-PRODUCT_WIDTH){1'b0}}, tree[LAST + 1]} << normalize_shift;
 
-  // STAGE 1: EXACT PRODUCT
-  reg                     s1_valid;
-  reg [PRODUCT_WIDTH-1:0] s1_product;
-  reg                     s1_zero;
-  reg                     s1_sign;
-  reg [9:0]               s1_exponent_base;
-  reg [3:0]               s1_shift;
-  wire                    s1_clk;
+  // STAGE 1: CARRY-SAVE PRODUCT
+  reg                    s1_valid;
+  reg [NORMAL_WIDTH-1:0] s1_sum_row;
+  reg [NORMAL_WIDTH-1:0] s1_carry_row;
+  reg                    s1_zero;
+  reg                    s1_sign;
+  reg [9:0]              s1_exponent_base;
+  wire                   s1_clk;
 
   mgu_clock_gate u_s1_gate (
     .clk       (clk),
@@ -198,34 +202,45 @@ module mgu_fmul #(
   end
 
   always @(posedge s1_clk) begin
-    s1_product <= exact_product;
+    s1_sum_row <= sum_row;
+    s1_carry_row <= carry_row;
     s1_zero <= operand_zero;
     s1_sign <= product_sign;
     s1_exponent_base <= exponent_base;
-    s1_shift <= normalize_shift;
   end
 
-  // NORMALIZE
-  wire [NORMAL_WIDTH-1:0] normal = {{(NORMAL_WIDTH-PRODUCT_WIDTH){1'b0}}, s1_product} << s1_shift;
-  wire                    high = normal[NORMAL_WIDTH-1];
-  wire [15:0]             kept = high ? normal[NORMAL_WIDTH-1:NORMAL_WIDTH-16] : normal[NORMAL_WIDTH-2:NORMAL_WIDTH-17];
-  wire                    guard = high ? normal[NORMAL_WIDTH-17] : normal[NORMAL_WIDTH-18];
-  wire                    sticky = high ? (|normal[NORMAL_WIDTH-18:0]) : (|normal[NORMAL_WIDTH-19:0]);
+  // ADD WITH ROUNDING INJECTED
+  // The top bit lands on NORMAL_WIDTH-1 or the place below. Each sum carries
+  // a half unit at its own place, and the lower one tells which place
+  // holds, so the round needs no increment after the add.
+  localparam [NORMAL_WIDTH-1:0] INJECT_LOW = {{(NORMAL_WIDTH-1){1'b0}}, 1'b1} << (NORMAL_WIDTH - 18);
+  localparam [NORMAL_WIDTH-1:0] INJECT_HIGH = {{(NORMAL_WIDTH-1){1'b0}}, 1'b1} << (NORMAL_WIDTH - 17);
 
-  // ROUND AND FLUSH
-  wire        round_up = guard & (sticky | kept[0]);
-  wire [32:0] rounded = fast_add({16'd0, kept}, 32'd0, round_up);
-  wire        round_carry = rounded[16];
-  wire [32:0] exponent_low = fast_add({22'd0, s1_exponent_base}, 32'd0, 1'b0);
+  wire [NORMAL_WIDTH-1:0] low_save = s1_sum_row ^ s1_carry_row ^ INJECT_LOW;
+  wire [NORMAL_WIDTH-1:0] low_carry = (s1_sum_row & s1_carry_row) | ((s1_sum_row | s1_carry_row) & INJECT_LOW);
+  wire [NORMAL_WIDTH-1:0] high_save = s1_sum_row ^ s1_carry_row ^ INJECT_HIGH;
+  wire [NORMAL_WIDTH-1:0] high_carry = (s1_sum_row & s1_carry_row) | ((s1_sum_row | s1_carry_row) & INJECT_HIGH);
+  wire [32:0]             low_sum = fast_add({{(32-NORMAL_WIDTH){1'b0}}, low_save}, {{(32-NORMAL_WIDTH){1'b0}}, low_carry[NORMAL_WIDTH-2:0], 1'b0}, 1'b0);
+  wire [32:0]             high_sum = fast_add({{(32-NORMAL_WIDTH){1'b0}}, high_save}, {{(32-NORMAL_WIDTH){1'b0}}, high_carry[NORMAL_WIDTH-2:0], 1'b0}, 1'b0);
+
+  // A tie leaves the guard bit clear and nothing below it, and then the
+  // kept value is made even.
+  wire        high = low_sum[NORMAL_WIDTH] | low_sum[NORMAL_WIDTH-1];
+  wire        round_carry = high_sum[NORMAL_WIDTH];
+  wire [14:0] high_fraction = high_sum[NORMAL_WIDTH-2:NORMAL_WIDTH-16];
+  wire [14:0] low_fraction = low_sum[NORMAL_WIDTH-3:NORMAL_WIDTH-17];
+  wire        high_tie = ~|high_sum[NORMAL_WIDTH-17:0];
+  wire        low_tie = ~|low_sum[NORMAL_WIDTH-18:0];
+  wire [14:0] fraction = high ? {high_fraction[14:1], high_fraction[0] & ~high_tie} : {low_fraction[14:1], low_fraction[0] & ~low_tie};
+
+  // EXPONENT AND FLUSH
   wire [32:0] exponent_one = fast_add({22'd0, s1_exponent_base}, 32'd0, 1'b1);
   wire [32:0] exponent_two = fast_add({22'd0, s1_exponent_base}, 32'd1, 1'b1);
-  wire [9:0]  exponent_plain = high ? exponent_one[9:0] : exponent_low[9:0];
-  wire [9:0]  exponent_carry = high ? exponent_two[9:0] : exponent_one[9:0];
-  wire        flush_plain = exponent_plain[9] | (exponent_plain == 10'd0);
-  wire        flush_carry = exponent_carry[9] | (exponent_carry == 10'd0);
-  wire        flush = s1_zero | (round_carry ? flush_carry : flush_plain);
-  wire [7:0]  exponent = round_carry ? exponent_carry[7:0] : exponent_plain[7:0];
-  wire [14:0] fraction = round_carry ? 15'd0 : rounded[14:0];
+  wire [9:0]  exponent_high = round_carry ? exponent_two[9:0] : exponent_one[9:0];
+  wire        flush_low = s1_exponent_base[9] | (s1_exponent_base == 10'd0);
+  wire        flush_high = round_carry ? (exponent_two[9] | (exponent_two[9:0] == 10'd0)) : (exponent_one[9] | (exponent_one[9:0] == 10'd0));
+  wire        flush = s1_zero | (high ? flush_high : flush_low);
+  wire [7:0]  exponent = high ? exponent_high[7:0] : s1_exponent_base[7:0];
   wire [23:0] rounded_product = flush ? 24'd0 : {s1_sign, exponent, fraction};
 
   // STAGE 2: ROUNDED PRODUCT

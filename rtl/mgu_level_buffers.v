@@ -34,7 +34,8 @@ module mgu_level_buffers (
 
   // Tag delayed to meet the decoder outputs
   output wire [1:0]  tag_row,
-  output wire        tag_half
+  output wire        tag_half,
+  output wire        tag_half_next      // half of the tap that reaches the lanes one clock later
 );
 
   // ACCESS PIPELINE TAGS
@@ -351,5 +352,6 @@ module mgu_level_buffers (
   assign pair_even = read_parity_q ? read_data[95:64] : read_data[31:0];
   assign tag_row = lane_row_q;
   assign tag_half = lane_half_q;
+  assign tag_half_next = decode_half_q;
 
 endmodule

@@ -12,6 +12,7 @@ module tb_filter_lane;
   reg        in_valid = 1'b0;
   reg [1:0]  in_row = 2'd0;
   reg        in_half = 1'b0;
+  reg        in_half_next = 1'b0;
   reg [23:0] tap_odd = 24'd0;
   reg [23:0] tap_even = 24'd0;
   reg        kernel = 1'b0;
@@ -23,21 +24,22 @@ module tb_filter_lane;
   wire [23:0] result;
 
   mgu_filter_lane dut (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (1'b0),
-    .in_valid  (in_valid),
-    .in_row    (in_row),
-    .in_half   (in_half),
-    .tap_odd   (tap_odd),
-    .tap_even  (tap_even),
-    .kernel    (kernel),
-    .weight0   (weight0),
-    .weight1   (weight1),
-    .weight2   (weight2),
-    .weight3   (weight3),
-    .out_valid (out_valid),
-    .result    (result)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (1'b0),
+    .in_valid     (in_valid),
+    .in_row       (in_row),
+    .in_half      (in_half),
+    .in_half_next (in_half_next),
+    .tap_odd      (tap_odd),
+    .tap_even     (tap_even),
+    .kernel       (kernel),
+    .weight0      (weight0),
+    .weight1      (weight1),
+    .weight2      (weight2),
+    .weight3      (weight3),
+    .out_valid    (out_valid),
+    .result       (result)
   );
 
   always #0.5 clk = ~clk;
@@ -148,14 +150,26 @@ module tb_filter_lane;
         gap = (gap_style == 0) ? 0 : $urandom_range(0, gap_style == 1 ? 1 : 4);
         if (gap > 0 && tap > 0)
           had_gap = 1;
-        in_valid = 1'b0;
-        repeat (gap) next_cycle();
         line = lines[3 + record * RECORD_LINES + tap];
+        in_valid = 1'b0;
+
+        // the next half is a don't care until the clock before the tap
+        if (gap > 0) begin
+          in_half_next = $urandom_range(0, 1);
+          repeat (gap - 1) next_cycle();
+          in_half_next = line[48];
+          next_cycle();
+        end
+
         in_valid = 1'b1;
         in_row = line[50:49];
         in_half = line[48];
         tap_odd = line[47:24];
         tap_even = line[23:0];
+        if (tap + 1 < taps)
+          in_half_next = lines[4 + record * RECORD_LINES + tap][48];
+        else if (record + 1 < count)
+          in_half_next = lines[3 + (record + 1) * RECORD_LINES][48];
         next_cycle();
       end
       in_valid = 1'b0;
