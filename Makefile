@@ -15,6 +15,13 @@ SYNTH_LIBS := $(call libs_of,LVT)
 LIB_SS := $(call libs_of,LVT) $(call libs_of,SLVT)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export PLATFORM_DIR THREADS CLOCK_PERIOD_PS SYNTH_LIBS LIB_SS RTL_FILES
+corner_libs = $(LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+  $(LIB)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+LIB_FF := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
+export LIB_FF
 
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -69,6 +76,41 @@ scan: $(BUILD)/scan/mgu.odb
 datapath: $(BUILD)/datapath/mgu.odb
 place: $(BUILD)/place/mgu.odb
 
+# BACK END
+INPUTS_cts := $(BUILD)/place/mgu.odb flow/corners.tcl flow/cts.tcl $(CONSTRAINTS)
+INPUTS_route := $(BUILD)/cts/mgu.odb flow/corners.tcl flow/route.tcl $(CONSTRAINTS)
+INPUTS_finish := $(BUILD)/final/mgu.odb flow/corners.tcl flow/finish.tcl flow/stream.py constraints/mgu_func.sdc
+INPUTS_views := $(BUILD)/final/mgu.odb $(BUILD)/final/mgu_ss.spef flow/views.tcl constraints/mgu_func.sdc
+FINAL := $(BUILD)/final
+
+$(BUILD)/stamps/cts.sum: $(BUILD)/place/mgu.odb
+$(BUILD)/stamps/route.sum: $(BUILD)/cts/mgu.odb
+$(BUILD)/stamps/finish.sum: $(FINAL)/mgu.odb
+$(BUILD)/stamps/views.sum: $(FINAL)/mgu.odb $(FINAL)/mgu_ss.spef
+
+$(BUILD)/cts/mgu.odb: $(BUILD)/stamps/cts.sum
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+
+$(FINAL)/mgu.odb: $(BUILD)/stamps/route.sum
+	@mkdir -p $(@D) $(BUILD)/route
+	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+
+$(FINAL)/mgu_ss.spef: $(BUILD)/stamps/finish.sum
+	$(OPENROAD) -log $(FINAL)/finish.log flow/finish.tcl
+	klayout -b -r flow/stream.py > $(FINAL)/stream.log 2>&1 || { tail $(FINAL)/stream.log; exit 1; }
+
+$(FINAL)/mgu.lef: $(BUILD)/stamps/views.sum
+	VIEW_CORNER=ff $(OPENROAD) -log $(FINAL)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss $(OPENROAD) -log $(FINAL)/views_ss.log flow/views.tcl
+
+cts: $(BUILD)/cts/mgu.odb
+route: $(FINAL)/mgu.odb
+finish: $(FINAL)/mgu_ss.spef
+views: $(FINAL)/mgu.lef
+
+.PHONY: cts route finish views check-cts check-final signoff
+
 # CHECKS
 check: $(BUILD)/place/mgu.odb
 	$(OPENROAD) tests/flow/check_floorplan.tcl
@@ -77,7 +119,17 @@ early: $(BUILD)/place/mgu.odb
 	$(SIGNOFF) --early $(BUILD)/place/mgu.odb
 
 ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
+
+check-cts: $(BUILD)/cts/mgu.odb
+	CHECK_DB=$(BUILD)/cts/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
+
+check-final: $(FINAL)/mgu.odb
+	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
+	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
+
+signoff: finish views check-final
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full

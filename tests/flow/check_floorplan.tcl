@@ -226,7 +226,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match DFF* $master] && ![regexp {^u_(clk_reset|pclk_reset|core_reset_pclk)_sync\.} [$inst getName]]} {
+  } elseif {[string match DFF* $master] && ![regexp {^u_(clk_reset|result_reset|pclk_reset|core_reset_pclk)_sync\.} [$inst getName]]} {
     fail "flip-flop [$inst getName] is not a scan flop"
   }
 }

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run of the flow. Timing is at SS in ``func`` with 5% derates and
+28 ps uncertainty. Hold is at FF once a clock tree exists. A record of each
+run that decided something is in this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - design area, cells and SRAMs (um2)
+     - record
+   * - place-01
+     - 506b110
+     - placement and repair
+     - -179.9
+     - -92.9
+     - not run
+     - 0.192
+     - not routed
+     - 13,543 (62%)
+     - ``place-01.rst``
+   * - place-02
+     - 29dbeea
+     - placement and repair
+     - -0.42
+     - -0.001
+     - not run
+     - 0.192
+     - not routed
+     - 13,453 (56%)
+     - ``place-02.rst``
