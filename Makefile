@@ -26,7 +26,7 @@ export LIB_FF
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan datapath place check early ci FORCE
+.PHONY: all synth floorplan scan datapath place check early fourstate ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -118,8 +118,17 @@ check: $(BUILD)/place/mgu.odb
 early: $(BUILD)/place/mgu.odb
 	$(SIGNOFF) --early $(BUILD)/place/mgu.odb
 
+# Four-state run: no output is unknown once both resets have acted.
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	iverilog -g2012 -o $(BUILD)/fourstate/sim -s fourstate_tb tests/fourstate/fourstate_tb.v $(RTL_FILES) tb/models/*.v
+	vvp -n $(BUILD)/fourstate/sim > $(BUILD)/fourstate/fourstate.log
+	@cat $(BUILD)/fourstate/fourstate.log
+	@grep -q '^FOURSTATE PASS' $(BUILD)/fourstate/fourstate.log
+
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) fourstate
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
