@@ -57,9 +57,9 @@ way.
      - serious
      - Seed table holding 1.5 r0 and 0.5 r0^3, exactly one Newton step as one
        product and one sum, 14 clocks, L = 34.
-     - bench ``test=workload`` measures L from the ports and fails above 44;
-       the table generator's report gives the rsqrt error over every
-       interval
+     - bench ``test=workload`` measures L from the ports (34) and fails
+       above 44; the table generator's report gives the rsqrt error over
+       every float u in [1, 4): 6.2e-5 (2^-13.98) after the step
    * - R6
      - The overlap rows of the cycle table ignored write priority, so the
        estimates were optimistic.
@@ -107,7 +107,8 @@ way.
      - serious
      - The step runs on u in [1, 4), and r is scaled by 2^-k afterwards. The
        result is unchanged wherever the plan's form does not overflow.
-     - model self-test, bench ``test=extremes`` (tiny vectors)
+     - model self-test, bench ``test=extremes`` (tiny SNORM vectors with
+       s near 2^-85, and the sweep regions)
    * - S2
      - The plan's 16 scan ports give the ``pclk`` domain no chain of its own
        beside 16 core chains.

@@ -187,7 +187,9 @@ APB
 The bridge is an APB3 slave with wait states. ``apb_pready`` stays low in the
 access phase until the core has done the access, typically four to six
 ``pclk`` cycles. ``apb_pslverr`` is valid with ``apb_pready``. A transfer that
-completes with ``apb_pslverr`` has no effect. The register map is in the MGU
+completes with ``apb_pslverr`` has no effect, and a read that completes so
+returns 0. ``apb_prdata`` holds its value between transfers and changes only
+in the clock in which ``apb_pready`` rises. The register map is in the MGU
 specification, Registers.
 
 Settings and regions

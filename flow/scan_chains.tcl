@@ -86,10 +86,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The tied-off scan output gets a net of its own, driven from the last flop through a buffer.
-  $scan_out disconnect
-  set output_net [odb::dbNet_create $block "scan_out_chain\[$chain\]"]
-  $scan_out connect $output_net
+  # The scan output keeps its net. Its tie-off drivers from synthesis are removed, and the last flop drives it
+  # through a buffer.
+  set output_net [$scan_out getNet]
+  if {$output_net eq "NULL"} {
+    set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $scan_out connect $output_net
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
   set driver [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $output_net

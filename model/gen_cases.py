@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import math
 import random
 import sys
@@ -217,12 +218,183 @@ def race_cases():
     return regions
 
 
+# SRGB ENCODE SWEEP
+# Each level 1 output of a sweep region sees four taps, because w2 = w3 = 0, so
+# out is close to q*q*t11 + p*q*(t10 + t01) + p*p*t00. The coarse tap picks the
+# code range and the small weight p fills in between the codes, so every bin of
+# the encode table on {exponent, fraction[14:9]} below 1.0 is reached.
+SWEEP_WEIGHTS = (16, 2047, 0, 0)
+SWEEP_BINS = range(0x1C80, 0x1FC0)
+
+
+def sweep_output(quad):
+    t00, t10, t01, t11 = (model.SRGB_DECODE[c] for c in quad)
+    taps = [[t00, t10, 0, 0], [t01, t11, 0, 0], [0, 0, 0, 0], [0, 0, 0, 0]]
+    return model.filter_channel_kaiser(SWEEP_WEIGHTS, taps)
+
+
+def sweep_quads():
+    small, large = SWEEP_WEIGHTS[0] / 2048, SWEEP_WEIGHTS[1] / 2048
+    levels = [float(model.value(f)) for f in model.SRGB_DECODE]
+    pairs = sorted((small * large * (levels[a] + levels[b]), a, b) for a in range(256) for b in range(a, 256))
+    pair_values = [entry[0] for entry in pairs]
+    fine = sorted((small * small * levels[c], c) for c in range(256))
+    fine_values = [entry[0] for entry in fine]
+
+    quads = []
+    for target_bin in SWEEP_BINS:
+        exponent, top = target_bin >> 6, target_bin & 63
+        target = 2.0 ** (exponent - 127) * (1 + (top + 0.5) / 64)
+        below = [c for c in range(256) if large * large * levels[c] <= target]
+        found = None
+        for coarse in sorted(below, key=lambda c: target - large * large * levels[c])[:4]:
+            rest = target - large * large * levels[coarse]
+            index = bisect.bisect_right(pair_values, rest)
+            for pair in pairs[max(0, index - 3):index + 1]:
+                position = bisect.bisect_left(fine_values, rest - pair[0])
+                for _, low in fine[max(0, position - 1):position + 2]:
+                    quad = (low, pair[1], pair[2], coarse)
+                    if sweep_output(quad) >> 9 == target_bin:
+                        found = quad
+                        break
+                if found:
+                    break
+            if found:
+                break
+        if found is None:
+            raise RuntimeError("no sweep taps for bin %04x" % target_bin)
+        quads.append(found)
+    return quads
+
+
+def sweep_region(quads, rng):
+    """Place one quad a channel on every level 1 output away from the mirrored edges."""
+    texels = [rng.getrandbits(32) for _ in range(TEXELS)]
+    slot = 0
+    for y in range(1, 16):
+        for x in range(1, 16):
+            places = [(2 * x - 1, 2 * y - 1), (2 * x, 2 * y - 1), (2 * x - 1, 2 * y), (2 * x, 2 * y)]
+            # A quarter of the alpha taps make a value below 2^-15.
+            if rng.random() < 0.25:
+                alphas = [rng.randrange(1, 100), 0, 0, 0]
+            else:
+                alphas = [rng.randrange(256) for _ in range(4)]
+            codes = [[0, 0, 0, alpha] for alpha in alphas]
+            for channel in range(3):
+                quad = quads[slot % len(quads)]
+                slot += 1
+                for tap in range(4):
+                    codes[tap][channel] = quad[tap]
+            for (column, row), tap_codes in zip(places, codes):
+                texels[32 * row + column] = bytes_texel(tap_codes)
+    return texels
+
+
+def encode_sweep_cases():
+    rng = random.Random(606)
+    quads = sweep_quads()
+    rng.shuffle(quads)
+    regions = []
+    for start in (0, 675):
+        texels = sweep_region(quads[start:] + quads[:start], rng)
+        regions.append(region(model.FORMAT_SRGB, model.KERNEL_KAISER, SWEEP_WEIGHTS, texels))
+
+    # filtered alpha above 2 and colours above 1
+    texels = [rng.getrandbits(32) for _ in range(TEXELS)]
+    regions.append(region(model.FORMAT_SRGB, model.KERNEL_KAISER, (2047, 1800, 2047, -300), texels))
+
+    # packed floats far below the denormal grid
+    regions.append(region(model.FORMAT_R11G11B10F, model.KERNEL_KAISER, (1, 3, 2, 1),
+                          typical_texels(model.FORMAT_R11G11B10F, rng)))
+    return regions
+
+
+# ALIGNMENT SWEEP
+# Neighbouring taps of close magnitude and full significands put the adders'
+# alignment distances near 0 to 3, where guard and sticky bits decide the
+# rounding. Weights that are multiples of 127 make c/127 products round up
+# to the next power of two.
+
+def gradient_texels(rng):
+    bases = [rng.randrange(256) for _ in range(4)]
+    slopes = [rng.choice([-5, -3, 2, 4, 7]) for _ in range(4)]
+    texels = []
+    for y in range(32):
+        for x in range(32):
+            texels.append(bytes_texel([min(max(b + k * (x + y) // 2 + rng.randrange(-3, 4), 0), 255)
+                                       for b, k in zip(bases, slopes)]))
+    return texels
+
+
+def shared_exponent_texels(rng):
+    exponent = rng.randrange(8, 24)
+    return [(exponent << 27) | sum(rng.randrange(256, 512) << (9 * i) for i in range(3)) for _ in range(TEXELS)]
+
+
+def alignment_cases():
+    rng = random.Random(707)
+    return [
+        region(model.FORMAT_SRGB, model.KERNEL_BOX, (0, 0, 0, 0), gradient_texels(rng)),
+        region(model.FORMAT_SRGB, model.KERNEL_KAISER, random_weights(rng), gradient_texels(rng)),
+        region(model.FORMAT_RGB9E5, model.KERNEL_KAISER, random_weights(rng), shared_exponent_texels(rng)),
+        region(model.FORMAT_SNORM, model.KERNEL_KAISER, (-127, 1016, 1016, -127),
+               typical_texels(model.FORMAT_SNORM, rng)),
+    ]
+
+
+# CANCELLATION
+# The second pair of weights is the negated first pair plus or minus one, and
+# the texels repeat with period two across the kernel's direction. The two
+# halves then cancel to about 2^-11 of the taps, and the rounding of the
+# products and sums before the cancel moves the result by a few percent, so
+# one wrong rounding step reaches the 6 to 8 bits of the encoded texel.
+
+def column_pairs(rng):
+    rows = [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(32)]
+    return [rows[y][x % 2] for y in range(32) for x in range(32)]
+
+
+def row_pairs(rng):
+    columns = [[rng.getrandbits(32) for _ in range(32)] for _ in range(2)]
+    return [columns[y % 2][x] for y in range(32) for x in range(32)]
+
+
+def cancellation_cases():
+    rng = random.Random(808)
+    regions = []
+    for fmt, first, second in ((model.FORMAT_SNORM, 150, 1400), (model.FORMAT_SNORM, -90, 1100),
+                               (model.FORMAT_R11G11B10F, 300, 1700)):
+        weights = (first, second, -first - 1, -second + 1)
+        regions.append(region(fmt, model.KERNEL_KAISER, weights, column_pairs(rng)))
+        regions.append(region(fmt, model.KERNEL_KAISER, weights, row_pairs(rng)))
+    return regions
+
+
+def sweep_cases():
+    return encode_sweep_cases() + alignment_cases() + cancellation_cases()
+
+
+def sweep_bins_reached(regions):
+    reached = set()
+    for entry in regions:
+        fmt, kernel, weights = model.settings(entry["ctrl"], entry["weights01"], entry["weights23"])
+        if fmt != model.FORMAT_SRGB or weights != SWEEP_WEIGHTS:
+            continue
+        codes = [entry["texels"][32 * y:32 * y + 32] for y in range(32)]
+        decoded = [[model.decode(fmt, t) for t in row] for row in codes]
+        for row in model.filter_level(kernel, weights, decoded, 32):
+            for texel in row:
+                reached.update(channel >> 9 for channel in texel[:3])
+    return reached
+
+
 FILES = {
     "workload.hex": workload_cases,
     "random.hex": random_cases,
     "extremes.hex": extremes_cases,
     "settings.hex": settings_cases,
     "race.hex": race_cases,
+    "sweep.hex": sweep_cases,
 }
 
 
@@ -250,8 +422,12 @@ def main():
     if not check_settings(pairs[0:2]) or not check_settings(pairs[2:4]):
         print("error: race.hex has a pair with equal format, kernel or weights", file=sys.stderr)
         return 1
+    missing = set(SWEEP_BINS) - sweep_bins_reached(cases["sweep.hex"])
+    if missing:
+        print("error: sweep.hex misses %d encode bins" % len(missing), file=sys.stderr)
+        return 1
     total = sum(len(regions) for regions in cases.values())
-    if total > 35:
+    if total > 48:
         print("error: %d regions in all" % total, file=sys.stderr)
         return 1
 

@@ -578,6 +578,24 @@ module mgu_tb;
     presetn_sampled <= presetn;
   end
 
+  // apb_prdata may change only as apb_pready rises. Around presetn it is not
+  // judged, because a transfer that completes as presetn falls loses its
+  // apb_pready at once while the data register clears at the next edge.
+  logic [31:0] prdata_sampled = 32'd0;
+  int          presetn_low_cycles = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_low_cycles = 0;
+    end else if (presetn_low_cycles < 8) begin
+      presetn_low_cycles++;
+    end
+    if (reset_seen && apb_prdata !== prdata_sampled && !apb_pready && presetn_low_cycles >= 4) begin
+      error($sformatf("apb_prdata changed from %h to %h without apb_pready", prdata_sampled, apb_prdata));
+    end
+    prdata_sampled <= apb_prdata;
+  end
+
   // One transfer. With immediate set, the setup phase is driven at once
   // instead of at the next pclk edge, so that it can meet the first edge after
   // a reset. A presetn assertion ends the transfer as dropped.
@@ -632,6 +650,9 @@ module mgu_tb;
       read_data = apb_prdata;
       slave_error = apb_pslverr;
       last_progress_cycle = cycle;
+      if (!dropped && !write && slave_error && read_data != 32'd0) begin
+        error($sformatf("APB read of %h completed with apb_pslverr and data %h", address, read_data));
+      end
     end
 
     if (dropped && !presetn) begin
@@ -1110,6 +1131,23 @@ module mgu_tb;
     $display("rst_n during an APB write: %0d of %0d writes completed with apb_pslverr", refused,
              transfer_cycles + 2);
 
+    // accesses while rst_n is held low
+    // The read before the reset leaves other data on apb_prdata, which the
+    // refused read must not return.
+    apb_write(WEIGHTS01, 32'h0555_0AAA);
+    apb_expect(WEIGHTS01, 32'h0555_0AAA);
+    rst_n = 1'b0;
+    source_must_wait = 1'b1;
+    flush_streams();
+    repeat (2) @(posedge pclk);
+    apb_read(WEIGHTS01, read_data, 1'b1);
+    apb_write(CTRL, 32'h0000_000F, 1'b1);
+    apb_read(STATUS, read_data, 1'b1);
+    repeat (2) @(posedge pclk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+    expect_registers_cleared();
+
     run_regions(records);
     apb_expect(REGIONS, 1);
   endtask
@@ -1347,7 +1385,10 @@ module mgu_tb;
       "apb_reset": test_apb_reset();
       "resets": test_resets();
       "apb": test_apb();
-      "extremes": test_file("extremes.hex");
+      "extremes": begin
+        test_file("extremes.hex");
+        test_file("sweep.hex");
+      end
       "settings": test_file("settings.hex");
       "race": test_race();
       "framing": test_framing();

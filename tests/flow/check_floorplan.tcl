@@ -262,6 +262,16 @@ for {set chain 0} {$chain < 17} {incr chain} {
   if {"scan_out\[$chain\]" ni $ends} {
     fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
   }
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set drivers 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    fail "scan_out\[$chain\] has $drivers drivers"
+  }
   if {$last ne "" && [string match *sync.stage1_q* [$last getName]]} {
     fail "chain $chain ends on synchronizer [$last getName]"
   }
