@@ -26,7 +26,7 @@ export LIB_FF
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan datapath place check early fourstate ci FORCE
+.PHONY: all synth floorplan scan datapath place check early fourstate scan-shift ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -125,6 +125,24 @@ fourstate:
 	vvp -n $(BUILD)/fourstate/sim > $(BUILD)/fourstate/fourstate.log
 	@cat $(BUILD)/fourstate/fourstate.log
 	@grep -q '^FOURSTATE PASS' $(BUILD)/fourstate/fourstate.log
+
+# Scan shift through every chain of a placed or routed database.
+SCAN_DB ?= $(BUILD)/place/mgu.odb
+SCAN_REPORT ?= $(BUILD)/place/chains.rpt
+scan-shift: $(SCAN_DB)
+	@mkdir -p $(BUILD)/scan_shift/lib
+	@for vt in LVT SLVT; do \
+	  for group in AO INVBUF OA SIMPLE; do gzip -dc $(LIB)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib.gz > $(BUILD)/scan_shift/lib/$${group}_$${vt}.lib; done; \
+	  cp $(LIB)/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(BUILD)/scan_shift/lib/SEQ_$${vt}.lib; \
+	done
+	yosys -q tests/scan/cell_models.ys
+	SCAN_DB=$(SCAN_DB) $(OPENROAD) tests/scan/write_netlist.tcl > $(BUILD)/scan_shift/netlist.log
+	iverilog -g2012 -o $(BUILD)/scan_shift/sim -s scan_shift_tb tests/scan/scan_shift_tb.v tests/scan/scan_cells.v \
+	  $(BUILD)/scan_shift/cells.v $(BUILD)/scan_shift/mgu.v tb/models/asap7_cells.v tb/models/fakeram7_256x32.v
+	vvp -n $(BUILD)/scan_shift/sim $$(awk '$$1 == "chain" { printf "+length%s=%s ", $$2, $$4 }' $(SCAN_REPORT)) \
+	  > $(BUILD)/scan_shift/scan_shift.log
+	@tail -3 $(BUILD)/scan_shift/scan_shift.log
+	@grep -q '^SCAN PASS 17 chains' $(BUILD)/scan_shift/scan_shift.log
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants

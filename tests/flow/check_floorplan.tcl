@@ -272,6 +272,10 @@ for {set chain 0} {$chain < 17} {incr chain} {
   if {$drivers != 1} {
     fail "scan_out\[$chain\] has $drivers drivers"
   }
+  # A port on a net of another name leaves the old net free to carry the port's name into the netlist.
+  if {[$port_net getName] ne "scan_out\[$chain\]"} {
+    fail "scan_out\[$chain\] is on net [$port_net getName]"
+  }
   if {$last ne "" && [string match *sync.stage1_q* [$last getName]]} {
     fail "chain $chain ends on synchronizer [$last getName]"
   }
