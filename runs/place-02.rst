@@ -68,4 +68,22 @@ Notes
   scan-enable pins because it leaves ``scan_en`` free.
 * The lanes grew by 8,000 cells with the rebalanced arithmetic.
 
+Scan stitching fault
+--------------------
+
+The scan shift simulation (``make scan-shift``) on this run's first database
+left every odd-length chain unknown at ``scan_out``::
+
+    SCAN chain 0 flushed to x, expected 1
+    SCAN FAIL 29961 errors
+
+The stitcher had moved each ``scan_out`` port to a new net and left the
+synthesized tie-off buffer driving a net of the port's name, so the written
+netlist had two drivers on every scan output. The stitcher now removes the
+tie-off drivers and keeps the port's net, and the floorplan check fails a
+scan output on a net of another name. The placement was rerun with the fix
+(same WNS and TNS), and all 17 chains then shifted a random pattern::
+
+    SCAN PASS 17 chains
+
 Not checked in this run: clock tree, routing, hold at FF, the shift mode.

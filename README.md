@@ -34,7 +34,10 @@ Figures come from commit 29dbeea (placement, bench) unless a row names another. 
 | clock insertion / skew | 350 ps / 80 ps | not built yet | |
 | SLVT share | at most 32% of cells | 0.03% after repair | place-02 |
 | static IR drop | 3% per rail | not run yet | |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 over all modules (83%), control passed; open | `signoff --only mutants` on commit 506b110 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | `signoff --only mutants` on commit faaa4a3 |
+| coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.9% of branches | `signoff --only coverage` on commit faaa4a3 |
+| four-state outputs after reset | none unknown | none unknown | `make fourstate` |
+| scan shift | every chain | 17 of 17 chains shift a random pattern | `make scan-shift` on place-02 |
 
 ## Status
 
@@ -67,10 +70,12 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make synth           # Yosys, cells per unit in build/synth/units.rpt
     make place           # floorplan, scan swap, datapath columns, placement, repair
     make check           # floorplan and scan targets on the placed database
+    make fourstate       # four-state run: no output unknown after reset
+    make scan-shift      # shift a pattern through all 17 chains of the placed netlist
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,mutants`,
-the flow through global placement and repair (which fails on an unconstrained
+the four-state run, the flow through global placement and repair (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check. `build/` may be a link to a folder outside the repository.
