@@ -20,9 +20,27 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# Buffers from repair need their supply pins joined to the grid.
+global_connect
+
 # SUPPLY AND CONSTRAINT CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+# check_power_grid judges the grid's shapes only, so every supply pin is also checked for its net.
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are not on VDD or VSS"
+}
 # check_setup returns 1 when it finds nothing.
 if {![check_setup -verbose -unconstrained_endpoints]} {
   error "unconstrained endpoints after placement"
