@@ -86,4 +86,19 @@ scan output on a net of another name. The placement was rerun with the fix
 
     SCAN PASS 17 chains
 
+Reruns
+------
+
+place-03 repeats place-02 with two flow fixes and gives the same timing.
+Buffers added by timing repair had no supply connection, which
+check_power_grid does not see (it judges the grid's shapes)::
+
+    unconnected supply pin wire6281/VDD
+    unconnected supply pin rebuffer6285/VSS
+
+The placement stage now runs global_connect after repair and stops on any
+supply pin that is not on VDD or VSS. A clean clone ran .ci/run with an
+empty HOME in 28 min 15 s on a loaded machine: bench 12 of 12, mutants pass,
+four-state pass, --early pass, floorplan check 0 failures.
+
 Not checked in this run: clock tree, routing, hold at FF, the shift mode.

@@ -38,3 +38,13 @@ run that decided something is in this folder under the run's name.
      - not routed
      - 13,453 (56%)
      - ``place-02.rst``
+   * - place-03
+     - 1aa9020
+     - placement and repair
+     - -0.42
+     - -0.001
+     - not run
+     - 0.192
+     - not routed
+     - 13,453 (56%)
+     - ``place-02.rst``, Reruns
