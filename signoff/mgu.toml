@@ -90,3 +90,9 @@ reason = "address, data and direction are held stable under the request and read
 scheme = "qualified"
 from = ["u_registers.response_read_data_q*", "u_registers.response_error_q*"]
 reason = "read data and error are held stable under the acknowledge and read only after its synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register field lies in bits 11:0 or 27:16 of the write data, so no register reads these bits"

@@ -1,0 +1,201 @@
+source flow/corners.tcl
+read_db build/place/mgu.odb
+read_sdc constraints/mgu_flow.sdc
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set out build/cts
+file mkdir $out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers. Their
+# clock pins leave the net here and join a leaf of the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 8} {
+  error "found [llength $srams] SRAMs, expected 8"
+}
+
+# SINK CENTROID
+# Every register of the core clock counts once, whether it hangs on the root or behind a clock gate.
+set pending [list [[$block findBTerm clk] getNet]]
+set sink_count 0
+set sum_x 0.0
+set sum_y 0.0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sink_count
+    }
+  }
+}
+set centroid_x [expr {round($sum_x / $sink_count)}]
+set centroid_y [expr {round($sum_y / $sink_count)}]
+
+# CLOCK TRUNK
+# Large buffers lead from the pin at the south-west corner to the centroid, one beside the pin, one at the centroid
+# and one more for every further 100 um. The last one drives the tap net, and the tree builder works below it.
+set trunk_cell BUFx24_ASAP7_75t_SL
+set trunk_pitch [expr {100 * $dbu}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set start_y [expr {[$core yMin] + 2 * $dbu}]
+set length [expr {abs($centroid_x - $start_x) + abs($centroid_y - $start_y)}]
+set stages [expr {max(2, int(ceil(double($length) / $trunk_pitch)))}]
+set trunk_nets {}
+# insert_buffer takes every load of the net it is given, so the buffers are inserted from the centroid back to the pin.
+for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+  set fraction [expr {double($stage) / ($stages - 1)}]
+  set x [expr {($start_x + $fraction * ($centroid_x - $start_x)) / double($dbu)}]
+  set y [expr {($start_y + $fraction * ($centroid_y - $start_y)) / double($dbu)}]
+  insert_buffer -net clk -buffer_cell $trunk_cell -location [list $x $y] \
+    -buffer_name clk_trunk_buffer_$stage -net_name clk_trunk_$stage
+}
+set tap_net [[$block findBTerm clk] getNet]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  lappend trunk_nets $tap_net
+  set loads [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  set buffer [lindex $loads 0]
+  set tap_net [[$buffer findITerm Y] getNet]
+}
+set report [open $out/trunk.rpt w]
+puts $report [format "sinks %d centroid %.2f %.2f stages %d length %.1f um" $sink_count \
+  [expr {double($centroid_x) / $dbu}] [expr {double($centroid_y) / $dbu}] $stages [expr {double($length) / $dbu}]]
+close $report
+
+# The trunk wires are twice the default width and spacing. The stub from the pin keeps the default rule, because
+# the next pin stands at the normal pitch beside it.
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+foreach net [lrange $trunk_nets 1 end] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# CLOCK GATES
+# Synthesis leaves every gate at ICGx2 in LVT, which is too weak for a leaf tree of up to a hundred registers.
+set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_cell
+  }
+}
+
+# TREE BELOW THE TRUNK
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the same net as the nearest leaf buffer of the
+# ungated register tree, so that it is clocked with that leaf's registers. Its 25 fF pin would slow a shared leaf.
+set leaves {}
+set pending [list $tap_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      # The tree builder's dummy loads are buffers with no output net.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && $net ne $tap_net} {
+    lappend leaves $net
+  }
+}
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set report [open $out/trunk.rpt a]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net $leaves {
+    set leaf [[$net getFirstOutput] getInst]
+    lassign [center $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  regexp {u_bank_([ab][0-3])} [$sram getName] -> bank
+  set buffer [odb::dbInst_create $block $sram_buffer clk_sram_buffer_$bank]
+  set net [odb::dbNet_create $block clk_sram_$bank]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%s clocked beside leaf %s, %.1f um away" [$sram getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+close $report
+global_connect
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/mgu_flow.sdc
+set_propagated_clock [all_clocks]
+# The SRAM needs 50 ps of hold at its pins, and the router adds wire that the estimate does not see, so its pins
+# get 30 ps of hold uncertainty in the flow instead of 8.
+set_clock_uncertainty -hold 30 [get_pins {u_level_buffers.u_bank_*.u_ram/clk}]
+estimate_parasitics -placement
+report_worst_slack -max > $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_worst_slack -min >> $out/timing.rpt
+puts [exec cat $out/timing.rpt]
+
+# REPAIR AT SS AND FF
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+# The reports take the functional mode, in which scan_en is held at 0.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes ss -format slack_only > $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_checks -path_delay min -scenes ff -format slack_only >> $out/timing.rpt
+report_checks -path_delay min -scenes ss -format slack_only >> $out/timing.rpt
+report_design_area >> $out/timing.rpt
+report_clock_latency -clocks clk >> $out/timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} >> $out/timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 >> $out/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $out/timing.rpt
+
+write_db $out/mgu.odb
