@@ -48,3 +48,13 @@ run that decided something is in this folder under the run's name.
      - not routed
      - 13,453 (56%)
      - ``place-02.rst``, Reruns
+   * - route-01
+     - 46d844a (scripts), place-02 database
+     - routing, extraction, GDS, partial sign-off
+     - +1.44
+     - 0
+     - -4.80 (FF), -18.8 in sign-off at SS
+     - 0 (global route)
+     - 0 (router)
+     - 14,621 (61%) after the tree
+     - ``route-01.rst``

@@ -24,14 +24,16 @@ Figures come from commit 29dbeea (placement, bench) unless a row names another. 
 | --- | --- | --- | --- |
 | core clock at SS, setup | 943 ps, WNS >= 0 after routing | WNS -0.42 ps after placement (ideal clocks) | place-02 |
 | trial target at placement | WNS no worse than -47 ps | -0.42 ps | place-02 |
-| hold at FF | met | not run yet | |
+| setup after routing, extracted | every mode and corner | met (+1.44 ps at SS in func) | route-01 |
+| hold at FF | met | -5.0 ps on one scan input path (-18.8 at SS) | route-01 |
 | box region | at most 1,500 clocks | 1,276 | bench `test=workload` |
 | Kaiser region | at most 3,500 clocks | 3,276 | bench `test=workload` |
 | read-to-write latency | at most 44 clocks | 34 | bench `test=workload` |
 | bit-exact results | every beat | 12 of 12 bench runs pass | `signoff --only bench` |
 | size | about 51,000 cells | 85,602 cells after synthesis | place-02 |
 | outline | 1.6:1 at 54% | 198.7 x 124.2 um, 54.0% | place-02 |
-| clock insertion / skew | 350 ps / 80 ps | not built yet | |
+| clock insertion / skew at SS | 350 ps / 80 ps | 353.9 ps / 93.4 ps (from SPEF) | route-01 |
+| routing | no router violation, no overflow | 0 violations, 0 overflow | route-01 |
 | SLVT share | at most 32% of cells | 0.03% after repair | place-02 |
 | static IR drop | 3% per rail | not run yet | |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | `signoff --only mutants` on commit faaa4a3 |
@@ -51,8 +53,12 @@ Open, and not signed off:
 * The netlist is about 50% over the planned size (see the cell table in
   `runs/place-02.rst`); the planned size is corrected to the measured
   figure, and the design is neither padded nor cut.
-* Clock tree, routing, GDS, IR drop and the full `signoff` run have not been
-  done. The block is not signed off.
+* A first pass through the clock tree, routing and GDS (run route-01) met
+  setup at every corner but misses the clock insertion and skew limits, hold
+  on one scan input, port buffering and parasitics on 44 nets. Its
+  netlist-based checks (equivalence, structure, crossings, power, IR drop)
+  did not run because of a name clash of clock buffers, fixed in the script
+  but not rerun. The block is not signed off, and RTL freeze is not declared.
 * `TEXELS_PER_CLOCK` = 4 is not implemented; the RTL stops elaboration for
   any value but 2.
 
