@@ -39,7 +39,7 @@ Figures come from commit 29dbeea (placement, bench) unless a row names another. 
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | `signoff --only mutants` on commit faaa4a3 |
 | coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.9% of branches | `signoff --only coverage` on commit faaa4a3 |
 | four-state outputs after reset | none unknown | none unknown | `make fourstate` |
-| scan shift | every chain | 17 of 17 chains shift a random pattern | `make scan-shift` on place-02 |
+| scan shift | every chain | 17 of 17 chains shift a random pattern | `make scan-shift` on the placement of commit faaa4a3 |
 
 ## Status
 
