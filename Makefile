@@ -158,5 +158,12 @@ check-final: $(FINAL)/mgu.odb
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
 
-signoff: finish views check-final
-	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full
+# Every check runs, and the target fails when any of them failed.
+signoff: finish views
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) check-final || status=1; \
+	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
+	exit $$status
