@@ -197,8 +197,9 @@ Settings and regions
 
 * A CTRL write that completes before a region's first beat is accepted applies
   to that region.
-* A CTRL write whose setup phase starts after a region's 512th beat is accepted
-  applies to later regions only.
+* A CTRL write whose setup phase starts after a region's first beat is
+  accepted applies to later regions only, although the region's first read
+  comes later.
 * For a CTRL write in between, the order is free: the region uses either the
   whole previous committed set or the whole new one, never a mix.
 * A WEIGHTS write takes effect only at the next CTRL write.

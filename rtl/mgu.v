@@ -110,6 +110,7 @@ module mgu #(
   wire [11:0] weight2;
   wire [11:0] weight3;
   wire [2:0]  status_level;
+  wire        region_accepted;
   wire        region_started;
   wire        region_finished;
   wire        last_early;
@@ -136,6 +137,7 @@ module mgu #(
     .working_weight2    (weight2),
     .working_weight3    (weight3),
     .level              (status_level),
+    .region_accepted    (region_accepted),
     .region_started     (region_started),
     .region_finished    (region_finished),
     .last_early         (last_early),
@@ -177,6 +179,7 @@ module mgu #(
   mgu_source_writer u_source_writer (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .port_accept     (src_valid & source_ready),
     .beat_valid      (beat_valid),
     .beat_data       (beat[63:0]),
     .beat_last       (beat[64]),
@@ -188,6 +191,7 @@ module mgu #(
     .write_data_even (source_data_even),
     .write_data_odd  (source_data_odd),
     .rows_written    (source_rows),
+    .region_accepted (region_accepted),
     .region_started  (region_started),
     .last_early      (last_early),
     .last_missing    (last_missing)

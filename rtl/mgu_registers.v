@@ -27,6 +27,7 @@ module mgu_registers (
 
   // Status events
   input  wire [2:0]  level,
+  input  wire        region_accepted,
   input  wire        region_started,
   input  wire        region_finished,
   input  wire        last_early,
@@ -58,6 +59,12 @@ module mgu_registers (
   reg [11:0] committed_weight1_q;
   reg [11:0] committed_weight2_q;
   reg [11:0] committed_weight3_q;
+  reg [1:0]  pending_format_q;
+  reg        pending_kernel_q;
+  reg [11:0] pending_weight0_q;
+  reg [11:0] pending_weight1_q;
+  reg [11:0] pending_weight2_q;
+  reg [11:0] pending_weight3_q;
   reg [1:0]  working_format_q;
   reg        working_kernel_q;
   reg [11:0] working_weight0_q;
@@ -191,6 +198,27 @@ module mgu_registers (
     end
   end
 
+  // PENDING SETTINGS
+  // A region takes the set committed before its first beat is taken at the
+  // port. Its first read comes later, so a commit in between must not reach it.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      pending_format_q <= 2'd0;
+      pending_kernel_q <= 1'b0;
+      pending_weight0_q <= 12'd0;
+      pending_weight1_q <= 12'd0;
+      pending_weight2_q <= 12'd0;
+      pending_weight3_q <= 12'd0;
+    end else if (region_accepted) begin
+      pending_format_q <= ctrl_format_q;
+      pending_kernel_q <= ctrl_kernel_q;
+      pending_weight0_q <= committed_weight0_q;
+      pending_weight1_q <= committed_weight1_q;
+      pending_weight2_q <= committed_weight2_q;
+      pending_weight3_q <= committed_weight3_q;
+    end
+  end
+
   // WORKING SETTINGS
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -201,12 +229,12 @@ module mgu_registers (
       working_weight2_q <= 12'd0;
       working_weight3_q <= 12'd0;
     end else if (settings_load) begin
-      working_format_q <= ctrl_format_q;
-      working_kernel_q <= ctrl_kernel_q;
-      working_weight0_q <= committed_weight0_q;
-      working_weight1_q <= committed_weight1_q;
-      working_weight2_q <= committed_weight2_q;
-      working_weight3_q <= committed_weight3_q;
+      working_format_q <= pending_format_q;
+      working_kernel_q <= pending_kernel_q;
+      working_weight0_q <= pending_weight0_q;
+      working_weight1_q <= pending_weight1_q;
+      working_weight2_q <= pending_weight2_q;
+      working_weight3_q <= pending_weight3_q;
     end
   end
 
