@@ -13,6 +13,11 @@ global_placement -timing_driven -density 0.65
 # SCAN CHAINS
 source flow/scan_chains.tcl
 
+# PORT BUFFERS
+# Every switching port meets one buffer beside its pin, so that the logic behind it sees a known drive and load. The
+# clock ports get theirs from the clock trees.
+buffer_ports -inputs -outputs
+
 # REPAIR AT SS WITH IDEAL CLOCKS
 estimate_parasitics -placement
 repair_design

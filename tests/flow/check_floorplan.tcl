@@ -285,6 +285,26 @@ if {$chained != $scan_flops} {
   fail "chains hold $chained of $scan_flops scan flops"
 }
 
+# SLVT SHARE
+# Fillers and tap cells are not logic and are left out of the count.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt_cells
+  } elseif {![string match *_ASAP7_75t_L $master]} {
+    fail "cell [$inst getName] is $master, neither LVT nor SLVT"
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+puts [format "SLVT share %.2f%% (%d of %d cells)" $slvt_share $slvt_cells $logic_cells]
+if {$slvt_share > 32.0} {
+  fail [format "SLVT share %.2f%% over the limit of 32%%" $slvt_share]
+}
+
 puts "checked $database: $slots datapath slots, $chained flops in 17 chains, $failures failures"
 if {$failures} {
   exit 1
