@@ -199,8 +199,9 @@ module mgu_registers (
   end
 
   // PENDING SETTINGS
-  // A region takes the set committed before its first beat is taken at the
-  // port. Its first read comes later, so a commit in between must not reach it.
+  // A region takes the set committed by the clock after its first beat is
+  // taken at the port, which keeps src_valid off the 51 enables. Its first read
+  // comes later, so a commit in between must not reach it.
   always @(posedge clk) begin
     if (!reset_n) begin
       pending_format_q <= 2'd0;

@@ -22,13 +22,14 @@ module mgu_source_writer (
 
   // Scoreboard and status
   output wire [5:0]  rows_written,
-  output wire        region_accepted, // first beat of a region taken at the port
+  output wire        region_accepted, // clock after a region's first beat at the port
   output wire        region_started,
   output wire        last_early,
   output wire        last_missing
 );
 
   reg [8:0] port_beat_q;   // beat of the region at the port
+  reg       region_accepted_q;
   reg [8:0] beat_q;        // beat of the region, 0 to 511
   reg [5:0] rows_q;        // complete rows of level 0
   reg       waiting_q;     // region written, buffer A still in use
@@ -43,6 +44,7 @@ module mgu_source_writer (
   always @(posedge clk) begin
     if (!reset_n) begin
       port_beat_q <= 9'd0;
+      region_accepted_q <= 1'b0;
       beat_q <= 9'd0;
       rows_q <= 6'd0;
       waiting_q <= 1'b0;
@@ -50,6 +52,7 @@ module mgu_source_writer (
       if (port_accept) begin
         port_beat_q <= port_beat_q + 9'd1;
       end
+      region_accepted_q <= port_accept & (port_beat_q == 9'd0);
 
       if (write) begin
         beat_q <= beat_q + 9'd1;
@@ -76,7 +79,7 @@ module mgu_source_writer (
   assign write_data_even = beat_data[31:0];
   assign write_data_odd = beat_data[63:32];
   assign rows_written = rows_q;
-  assign region_accepted = port_accept & (port_beat_q == 9'd0);
+  assign region_accepted = region_accepted_q;
   assign region_started = write & first_beat;
   assign last_early = write & beat_last & ~final_beat;
   assign last_missing = write & ~beat_last & final_beat;
