@@ -66,9 +66,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets",
-      "+test=apb",
+      "+test=apb,stalled_sink",
       "+test=extremes",
-      "+test=settings",
+      "+test=settings,settings_window",
       "+test=race",
       "+test=framing",
       "+test=random +seed=3"

@@ -4,8 +4,9 @@ MGU design review
 The plan was reviewed before design work. Each finding below has a failing
 case, a severity, the fix (or the reason for none) and the test or run that
 covers it. Findings R1 to R12 came from the review of the plan. Findings S1 to
-S7 came up while the specification was written, and were reviewed the same
-way.
+S5 came up while the specification was written, and were reviewed the same
+way. Findings T1 and T2 came from a second review of the plan, which worked
+its cases against the specification and the RTL as built.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +22,12 @@ way.
        is accepted. A settings copy at that beat gives the old region's 1x1
        texel the new format (SNORM with Kaiser followed by RGB9E5 with box).
      - serious
-     - The working set is copied in the clock in which the previous region's
+     - The working set is loaded in the clock in which the previous region's
        last texel is written and the new region's first beat is written,
-       before its first read. The datapath takes format, kernel and weights
-       from the working set only.
+       before its first read, from the pending set of T1. The datapath takes
+       format, kernel and weights from the working set only.
      - bench ``test=settings`` (back-to-back regions changing format, kernel
-       and weights at every pair)
+       and weights at every pair) and ``test=settings_window``
    * - R2
      - A registered ready loses a result beat when the sink drops ready, and
        takes a beat of the next region in the cycle after beat 512.
@@ -41,8 +42,9 @@ way.
      - serious
      - Weights are staged, a CTRL write commits them with CTRL. CTRL.ENABLE
        resets to 0 and ``src_ready`` stays low while it is 0.
-     - bench ``test=race`` (writes in every clock of a 25-clock window, source
-       waiting across a core reset)
+     - bench ``test=race`` (a CTRL write in every clock from before its
+       setup phase to after its completion, each step judged by what the
+       ports show, and a source waiting across a core reset)
    * - R4
      - ``src_last`` on beat 300 either hangs the row scoreboard or shifts
        every later region, without a flag.
@@ -138,3 +140,30 @@ way.
      - Both quotients are the input byte repeated in binary, so they are
        normalized and rounded without a table. A tie cannot occur.
      - model self-test, bench runs with sRGB and SNORM
+   * - T1
+     - The plan lets a region take its settings anywhere between the previous
+       region's end and its own first read. Region 1's first beat is taken in
+       clock 0 and the driver commits set B for region 2 in clock 20. A copy
+       at the first read (about clock 32, later when regions run back to
+       back) filters all of region 1 with B.
+     - serious
+     - The committed set is captured in a pending set one clock after a
+       region's first beat is taken at the source port, and loads the working
+       set at the first read. A later commit applies to the next region. The
+       design copied at the first read until this review, and the bench
+       showed the fault there (1,197 wrong beats in back-to-back regions).
+     - bench ``test=settings_window`` (commits 0, 20 and 40 clocks after the
+       first beat and just before the first read, idle and back to back),
+       ``test=race``
+   * - T2
+     - If the end of a region is the write of its last texel, BUSY and
+       REGIONS report it finished while level 5's beat waits in the result
+       FIFO behind a stalled sink. A driver that then resets the core loses
+       that beat.
+     - serious
+     - A region ends when its level 5 beat is taken at the result port. BUSY
+       and REGIONS follow that handshake, and the last write only releases
+       the next region's first read. The design already worked this way.
+     - bench ``test=stalled_sink`` (sink held for 3,000 clocks at level 4,
+       at level 5 and inside level 1, REGIONS and BUSY polled throughout,
+       core reset right after REGIONS counts)

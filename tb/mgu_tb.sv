@@ -16,6 +16,7 @@ module mgu_tb;
   localparam int LATENCY_LIMIT = 44;
   localparam int APB_TIMEOUT = 200;            // pclk cycles in one access phase
   localparam int PROGRESS_TIMEOUT = 20000;     // clk cycles without any transfer
+  localparam int SINK_HOLD_CLOCKS = 3000;
   localparam real RUN_LIMIT_NS = 1000000.0;
   localparam logic [63:0] UNLOADED = 64'hDEAD_BEEF_0BAD_F00D;
 
@@ -321,12 +322,15 @@ module mgu_tb;
   int          source_valid_percent = 100;
   bit          source_random_modes = 1'b0;
   bit          source_must_wait = 1'b0;        // CTRL.ENABLE known to be 0
+  bit          source_pause = 1'b0;            // hold the source after a region's first beat
   int          source_region_beat = 0;
   int          source_region_id = 0;
   int          source_regions_done = 0;
+  int          source_started_id = -1;         // last region whose first beat was taken
   int unsigned last_progress_cycle = 0;
 
   int unsigned region_start_cycle [0:MAX_REGIONS-1];
+  realtime     region_start_time [0:MAX_REGIONS-1];
   int unsigned region_level4_cycle [0:MAX_REGIONS-1];
   int unsigned region_level5_cycle [0:MAX_REGIONS-1];
   int unsigned region_end_cycle [0:MAX_REGIONS-1];
@@ -367,6 +371,11 @@ module mgu_tb;
       end
       if (source_region_beat == 0) begin
         region_start_cycle[source_region_id % MAX_REGIONS] = cycle;
+        region_start_time[source_region_id % MAX_REGIONS] = $realtime;
+        source_started_id = source_region_id;
+        if (source_pause) begin
+          source_hold = 1'b1;
+        end
       end
       source_region_beat++;
       if (source_region_beat == REGION_BEATS) begin
@@ -411,6 +420,8 @@ module mgu_tb;
   int          sink_percent = 50;
   bit          sink_random_modes = 1'b0;
   int          sink_burst_left = 0;
+  int          sink_hold_region = -1;          // region whose beat is refused
+  int          sink_hold_beat = 0;
   bit          sink_steady = 1'b1;             // res_ready high since level 4 began
   logic        held_valid = 1'b0;
   logic [67:0] held_beat = 68'd0;
@@ -497,6 +508,9 @@ module mgu_tb;
   endtask
 
   function automatic logic next_ready();
+    if (sink_hold_region == result_region_id && sink_hold_beat == result_beat) begin
+      return 1'b0;
+    end
     if (sink_random_modes && cycle % 97 == 0) begin
       sink_mode = random_range(SINK_READY, SINK_BURSTS);
       sink_percent = random_range(20, 90);
@@ -566,6 +580,8 @@ module mgu_tb;
 
   // APB MASTER
   int apb_last_cycles = 0;
+  realtime apb_setup_time = 0.0;               // edge that starts the setup phase
+  realtime apb_done_time = 0.0;                // edge that samples apb_pready high
 
   // The bridge resets synchronously, so the edge that meets a falling presetn
   // may still see the last cycle of a completing transfer.
@@ -608,6 +624,7 @@ module mgu_tb;
     slave_error = 1'b0;
     read_data = 32'd0;
     if (immediate) begin
+      apb_setup_time = $realtime;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
@@ -615,6 +632,7 @@ module mgu_tb;
       apb_pwdata = write_data;
     end else begin
       @(posedge pclk);
+      apb_setup_time = $realtime;
       apb_psel <= 1'b1;
       apb_penable <= 1'b0;
       apb_pwrite <= write;
@@ -637,6 +655,7 @@ module mgu_tb;
           break;
         end
         if (apb_pready) begin
+          apb_done_time = $realtime;
           break;
         end
         if (wait_cycles > APB_TIMEOUT) begin
@@ -698,9 +717,13 @@ module mgu_tb;
     end
   endtask
 
-  task automatic write_settings(int record);
+  task automatic stage_weights(int record);
     apb_write(WEIGHTS01, record_weights01(record));
     apb_write(WEIGHTS23, record_weights23(record));
+  endtask
+
+  task automatic write_settings(int record);
+    stage_weights(record);
     source_must_wait = 1'b0;
     apb_write(CTRL, record_ctrl(record));
   endtask
@@ -1291,8 +1314,17 @@ module mgu_tb;
   task automatic test_race();
     int first;
     int second;
-    int lead;
-    int offset;
+    int write_clocks;
+    int id;
+    int new_before;
+    bit new_used;
+    realtime accepted;
+    realtime setup;
+    realtime done;
+    int new_required;
+    int old_required;
+    int free_old;
+    int free_new;
     logic [31:0] read_data;
     bit slave_error;
     bit dropped;
@@ -1306,44 +1338,68 @@ module mgu_tb;
 
     // length of one write, in clocks
     write_settings(0);
-    lead = int'($ceil(apb_last_cycles * PCLK_PERIOD_NS / clk_period_ns / 2.0));
+    write_clocks = int'($ceil(apb_last_cycles * PCLK_PERIOD_NS / clk_period_ns));
 
-    for (int step = 0; step < 25; step++) begin
+    new_required = 0;
+    old_required = 0;
+    free_old = 0;
+    free_new = 0;
+    for (int step = 0; step < write_clocks + 13; step++) begin
       first = 2 * (step % (record_count / 2));
       second = first + 1;
       source_hold = 1'b1;
       write_settings(first);
-      apb_write(WEIGHTS01, record_weights01(second));
-      apb_write(WEIGHTS23, record_weights23(second));
+      stage_weights(second);
+      id = source_region_id;
       queue_region(first, LAST_NORMAL, second);
+      new_before = race_second_count;
 
-      // The source is offered from 12 clocks before to 12 after the middle
-      // of the CTRL write, one clock later in each step. The write's setup
-      // phase follows the reference pclk edge by one pclk cycle.
-      offset = lead + step - 7;
+      // The source is offered from about five clocks before the CTRL write's
+      // setup phase to about eight after its completion, one clock later in
+      // each step. The setup phase follows the reference pclk edge by one
+      // pclk cycle.
       @(posedge pclk);
       fork
         begin
-          if (offset < 0) begin
-            repeat (-offset) @(posedge clk);
-          end
           apb_transfer(1'b1, CTRL, record_ctrl(second), read_data, slave_error, dropped);
           if (dropped || slave_error) begin
             error($sformatf("racing CTRL write in step %0d: dropped %0d pslverr %0d", step, dropped, slave_error));
           end
         end
         begin
-          if (offset > 0) begin
-            repeat (offset) @(posedge clk);
-          end
+          repeat (step) @(posedge clk);
           @(negedge clk);
           source_hold = 1'b0;
         end
       join
+      setup = apb_setup_time;
+      done = apb_done_time;
       wait_idle();
       source_hold = 1'b1;
+
+      // What the ports showed decides which set the region must use.
+      accepted = region_start_time[id % MAX_REGIONS];
+      new_used = race_second_count != new_before;
+      if (done < accepted) begin
+        new_required++;
+        if (!new_used) begin
+          error($sformatf("race step %0d: CTRL write completed at %0.3f ns, first beat taken at %0.3f ns, %s",
+                          step, done, accepted, "but the region ran on the old settings"));
+        end
+      end else if (setup > accepted) begin
+        old_required++;
+        if (new_used) begin
+          error($sformatf("race step %0d: first beat taken at %0.3f ns, CTRL setup phase at %0.3f ns, %s",
+                          step, accepted, setup, "but the region ran on the new settings"));
+        end
+      end else if (new_used) begin
+        free_new++;
+      end else begin
+        free_old++;
+      end
     end
-    $display("race: %0d regions ran on the old settings, %0d on the new", race_first_count, race_second_count);
+    $display("race: new settings required %0d, old required %0d, either allowed %0d (%0d old, %0d new)",
+             new_required, old_required, free_old + free_new, free_old, free_new);
 
     // A source waiting across a core reset must wait for CTRL.ENABLE.
     first = 0;
@@ -1363,12 +1419,191 @@ module mgu_tb;
     apb_expect(REGIONS, 1);
   endtask
 
+  task automatic wait_region_start(int id);
+    while (source_started_id < id) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Waits until the beat of the region is the next to be taken.
+  task automatic wait_result_beat(int id, int beat);
+    while (result_region_id < id || (result_region_id == id && result_beat < beat)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_settings_window();
+    int delays [$];
+    int id;
+    int record;
+    int count;
+
+    load_cases("settings.hex");
+    if (record_count < 6) begin
+      abort_run("settings.hex must hold at least six records");
+    end
+    both_resets_pulse();
+    sink_mode = SINK_READY;
+    delays = '{0, 20, 40};
+
+    // IDLE ENGINE
+    // A region on set A, the CTRL write of set B once its first beat is seen,
+    // then a region on B offered after that write. Each must match its own
+    // set exactly. In odd steps the source pauses after the first beat until
+    // the write completes, so a set taken at a later beat is seen.
+    foreach (delays[i]) begin
+      record = 2 * i;
+      write_settings(record);
+      stage_weights(record + 1);
+      id = source_region_id;
+      source_pause = i % 2 == 1;
+      queue_region(record);
+      source_hold = 1'b0;
+      wait_region_start(id);
+      repeat (delays[i]) @(posedge clk);
+      apb_write(CTRL, record_ctrl(record + 1));
+      source_pause = 1'b0;
+      source_hold = 1'b0;
+      queue_region(record + 1);
+      wait_idle();
+    end
+    count = 2 * delays.size();
+
+    // BACK TO BACK
+    // Each region's first beat is taken while the one before still runs, so
+    // its first read comes hundreds of clocks later. The next region's set is
+    // committed in that gap, after a delay or once the previous region's last
+    // level 4 beat is taken, shortly before the first read. Every other region
+    // has its source paused after the first beat until the write completes.
+    write_settings(0);
+    stage_weights(1);
+    id = source_region_id;
+    queue_region(0);
+    for (int k = 0; k < record_count; k++) begin
+      wait_region_start(id + k);
+      if (k > 0 && result_region_id >= id + k) begin
+        error($sformatf("region %0d had finished when the next region's first beat was taken", id + k - 1));
+      end
+      if (k == record_count - 1) begin
+        source_hold = 1'b0;
+        break;
+      end
+      if (k % 4 == 3) begin
+        wait_result_beat(id + k - 1, RESULT_BEATS - 1);
+      end else begin
+        repeat (delays[k % 4]) @(posedge clk);
+      end
+      apb_write(CTRL, record_ctrl(k + 1));
+      source_hold = 1'b0;
+      if (k + 2 < record_count) begin
+        stage_weights(k + 2);
+      end
+      source_pause = k % 2 == 0;
+      queue_region(k + 1);
+    end
+    source_pause = 1'b0;
+    wait_idle();
+    apb_expect(REGIONS, count + record_count);
+  endtask
+
+  task automatic test_stalled_sink();
+    int holds [$];
+    int record;
+    int id;
+    int done;
+    int start;
+    int reads_after;
+    bit counted;
+    logic [31:0] status;
+    logic [31:0] regions;
+    logic [31:0] stalls;
+
+    load_cases("random.hex");
+    both_resets_pulse();
+    sink_mode = SINK_READY;
+
+    // refused beat: level 4's first, level 5, inside level 1
+    holds = '{RESULT_BEATS - 3, RESULT_BEATS - 1, 60};
+    foreach (holds[i]) begin
+      record = i % record_count;
+      write_settings(record);
+      id = source_region_id;
+      done = result_regions_done + 1;
+      sink_hold_region = id;
+      sink_hold_beat = holds[i];
+      queue_region(record);
+      source_hold = 1'b0;
+      wait_result_beat(id, holds[i]);
+
+      // Poll from the hold until the region is counted. REGIONS and BUSY must
+      // not change before the bench has taken the level 5 beat, and both must
+      // follow within a few reads after it.
+      start = cycle;
+      counted = 1'b0;
+      reads_after = 0;
+      forever begin
+        apb_read(REGIONS, regions);
+        if (regions == 32'd1) begin
+          counted = 1'b1;
+          if (result_regions_done < done) begin
+            error($sformatf("REGIONS reads 1 before the level 5 beat of region %0d was taken (beat %0d next)", id,
+                            result_beat));
+          end
+        end else if (regions != 32'd0) begin
+          error($sformatf("REGIONS reads %0d, expected 0 or 1", regions));
+        end
+        apb_read(STATUS, status);
+        if (status[0] == 1'b0 && result_regions_done < done) begin
+          error($sformatf("STATUS reads %h before the level 5 beat of region %0d was taken (beat %0d next)", status,
+                          id, result_beat));
+        end else if (status[0] == 1'b1 && counted) begin
+          error($sformatf("STATUS reads %h after REGIONS counted the region", status));
+        end
+        if (sink_hold_region == id && holds[i] >= RESULT_BEATS - 3 && cycle - start > 200) begin
+          if (status[3:1] != 3'd0) begin
+            error($sformatf("STATUS reads %h with every read of the region issued", status));
+          end
+        end
+        if (counted && status[0] == 1'b0) begin
+          break;
+        end
+
+        if (sink_hold_region == id && cycle - start >= SINK_HOLD_CLOCKS) begin
+          apb_read(STALLS, stalls);
+          if (holds[i] < 128 && stalls == 32'd0) begin
+            error("STALLS reads 0 after the sink was held in level 1");
+          end
+          sink_hold_region = -1;
+        end
+        if (result_regions_done >= done) begin
+          reads_after++;
+        end
+        if (reads_after > 3) begin
+          error($sformatf("REGIONS %0d STATUS %h three reads after the level 5 beat was taken", regions, status));
+          break;
+        end
+      end
+
+      // core reset as soon as the region is counted
+      assert_core_reset();
+      #(RESET_NS);
+      release_core_reset(1'b0, 1'b0);
+      repeat (60) @(posedge clk);
+      expect_registers_cleared();
+    end
+  endtask
+
   // MAIN
+  // +test takes one name or several joined by commas, run in turn, so that
+  // the bench stays within twelve runs.
   initial begin
     int seed;
+    string tests;
+    string names [$];
+    int from;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "";
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "";
     end
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -1376,29 +1611,50 @@ module mgu_tb;
       seed = 1;
     end
     void'($value$plusargs("cases=%s", cases_dir));
-    $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period_ns);
+    $display("test %s seed %0d clk %0.3f ns", tests, seed, clk_period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "handshake": test_handshake(seed);
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "resets": test_resets();
-      "apb": test_apb();
-      "extremes": begin
-        test_file("extremes.hex");
-        test_file("sweep.hex");
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
       end
-      "settings": test_file("settings.hex");
-      "race": test_race();
-      "framing": test_framing();
-      "random": test_random();
-      default: abort_run({"unknown test '", test_name, "'"});
-    endcase
+    end
 
-    if (source_data_queue.size() != 0 || expect_first.size() != 0) begin
-      error($sformatf("%0d source beats and %0d regions of results left over", source_data_queue.size(),
-                      expect_first.size()));
+    foreach (names[i]) begin
+      test_name = names[i];
+      source_random_modes = 1'b0;
+      source_valid_percent = 100;
+      sink_random_modes = 1'b0;
+      sink_mode = SINK_READY;
+      sink_hold_region = -1;
+      source_pause = 1'b0;
+      finished_regions.delete();
+
+      case (test_name)
+        "workload": test_workload();
+        "handshake": test_handshake(seed);
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "resets": test_resets();
+        "apb": test_apb();
+        "extremes": begin
+          test_file("extremes.hex");
+          test_file("sweep.hex");
+        end
+        "settings": test_file("settings.hex");
+        "settings_window": test_settings_window();
+        "race": test_race();
+        "framing": test_framing();
+        "stalled_sink": test_stalled_sink();
+        "random": test_random();
+        default: abort_run({"unknown test '", test_name, "'"});
+      endcase
+
+      if (source_data_queue.size() != 0 || expect_first.size() != 0) begin
+        error($sformatf("%0d source beats and %0d regions of results left over", source_data_queue.size(),
+                        expect_first.size()));
+      end
     end
     repeat (10) @(posedge clk);
     finish_run();
