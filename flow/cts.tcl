@@ -102,15 +102,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement leaves a gate near its enable logic, up to 120 um from its registers, and the tree builder then balances
+# the whole clock to that gate's deep subtree. Each gate moves to the centroid of its registers, and its enable path
+# takes the distance instead.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+detailed_placement
+
 # TREE BELOW THE TRUNK
+# The tree builder gives the clock gates a tree of their own, as it does macros. Clusters of up to 16 gates within
+# 100 um keep that tree shallower than the default clusters do.
 set_routing_layers -signal M2-M7 -clock M4-M7
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 100 -repair_clock_nets \
+  -apply_ndr none
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the same net as the nearest leaf buffer of the
-# ungated register tree, so that it is clocked with that leaf's registers. Its 25 fF pin would slow a shared leaf.
+# SRAMS ON THE UNGATED TREE
+# Each SRAM gets a buffer of its own, so that its 25 fF pin slows no shared net. The buffer first hangs beside the
+# nearest leaf of the ungated register tree, which gives its own delay to the pin. It then moves to the net of the
+# ungated tree, within 60 um of the pin, whose arrival plus that delay and 0.25 ps/um of wire comes closest to the mean
+# arrival at the registers. On the nearest leaf alone the SRAMs were clocked up to 55 ps after that mean.
 set leaves {}
+set tree_buffers {}
 set pending [list $tap_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -124,6 +152,7 @@ while {[llength $pending]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend pending $output
+        lappend tree_buffers $inst
       }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
       incr registers
@@ -134,7 +163,7 @@ while {[llength $pending]} {
   }
 }
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set report [open $out/trunk.rpt a]
+set sram_buffers {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -155,14 +184,73 @@ foreach sram $srams {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  lassign [center $best] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
-  puts $report [format "%s clocked beside leaf %s, %.1f um away" [$sram getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  lappend sram_buffers $buffer $sram
 }
-close $report
 global_connect
 detailed_placement
+
+# Arrivals with the tree's wires estimated on M5
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+proc arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+set pending [list [[$block findBTerm clk] getNet]]
+set arrival_sum 0.0
+set register_count 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[string match ICG* $master]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set arrival_sum [expr {$arrival_sum + [arrival $inst CLK]}]
+      incr register_count
+    }
+  }
+}
+set mean_arrival [expr {$arrival_sum / $register_count}]
+set report [open $out/trunk.rpt a]
+puts $report [format "mean register arrival %.1f ps over %d registers, estimated" $mean_arrival $register_count]
+foreach {buffer sram} $sram_buffers {
+  set delay [expr {[arrival $sram clk] - [arrival $buffer A]}]
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach driver $tree_buffers {
+    lassign [center $driver] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance > 60} continue
+    set cost [expr {abs([arrival $driver Y] + $delay + 0.25 * $distance - $mean_arrival)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $driver
+      set best_cost $cost
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  lassign [center $best] x y
+  $buffer setLocation $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {buffer sram} $sram_buffers {
+  set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  puts $report [format "%s on the net of %s, clock at %.1f ps, estimated" [$sram getName] [$driver getName] \
+    [arrival $sram clk]]
+}
+close $report
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival of the built tree, so the constraints are read again.
