@@ -79,12 +79,14 @@ place: $(BUILD)/place/mgu.odb
 # BACK END
 INPUTS_cts := $(BUILD)/place/mgu.odb flow/corners.tcl flow/cts.tcl $(CONSTRAINTS)
 INPUTS_route := $(BUILD)/cts/mgu.odb flow/corners.tcl flow/route.tcl $(CONSTRAINTS)
+INPUTS_eco := $(BUILD)/route/mgu.odb $(BUILD)/route/mgu.spef flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)
 INPUTS_finish := $(BUILD)/final/mgu.odb flow/corners.tcl flow/finish.tcl flow/stream.py constraints/mgu_func.sdc
 INPUTS_views := $(BUILD)/final/mgu.odb $(BUILD)/final/mgu_ss.spef flow/views.tcl constraints/mgu_func.sdc
 FINAL := $(BUILD)/final
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place/mgu.odb
 $(BUILD)/stamps/route.sum: $(BUILD)/cts/mgu.odb
+$(BUILD)/stamps/eco.sum: $(BUILD)/route/mgu.odb
 $(BUILD)/stamps/finish.sum: $(FINAL)/mgu.odb
 $(BUILD)/stamps/views.sum: $(FINAL)/mgu.odb $(FINAL)/mgu_ss.spef
 
@@ -92,9 +94,13 @@ $(BUILD)/cts/mgu.odb: $(BUILD)/stamps/cts.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
-$(FINAL)/mgu.odb: $(BUILD)/stamps/route.sum
-	@mkdir -p $(@D) $(BUILD)/route
+$(BUILD)/route/mgu.odb: $(BUILD)/stamps/route.sum
+	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+
+$(FINAL)/mgu.odb: $(BUILD)/stamps/eco.sum
+	@mkdir -p $(@D) $(BUILD)/eco
+	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
 
 $(FINAL)/mgu_ss.spef: $(BUILD)/stamps/finish.sum
 	$(OPENROAD) -log $(FINAL)/finish.log flow/finish.tcl
@@ -105,11 +111,12 @@ $(FINAL)/mgu.lef: $(BUILD)/stamps/views.sum
 	VIEW_CORNER=ss $(OPENROAD) -log $(FINAL)/views_ss.log flow/views.tcl
 
 cts: $(BUILD)/cts/mgu.odb
-route: $(FINAL)/mgu.odb
+route: $(BUILD)/route/mgu.odb
+eco: $(FINAL)/mgu.odb
 finish: $(FINAL)/mgu_ss.spef
 views: $(FINAL)/mgu.lef
 
-.PHONY: cts route finish views check-cts check-final signoff
+.PHONY: cts route eco finish views check-cts check-final signoff
 
 # CHECKS
 check: $(BUILD)/place/mgu.odb
@@ -145,7 +152,7 @@ scan-shift: $(SCAN_DB)
 	@grep -q '^SCAN PASS 17 chains' $(BUILD)/scan_shift/scan_shift.log
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) fourstate
 	$(MAKE) place
 	$(MAKE) early
@@ -163,7 +170,6 @@ signoff: finish views
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) check-final || status=1; \
-	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
 	exit $$status

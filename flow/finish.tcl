@@ -21,6 +21,8 @@ read_sdc constraints/mgu_func.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner ss $final/mgu_ss.spef
 read_spef -corner ff $final/mgu_ff.spef
+# The hand-off SDC is written from this session, with the port budgets resolved against the built tree.
+write_sdc -no_timestamp $final/mgu.sdc
 report_checks -path_delay max -scenes ss -format slack_only > $final/timing.rpt
 report_tns >> $final/timing.rpt
 report_checks -path_delay min -scenes ff -format slack_only >> $final/timing.rpt

@@ -7,8 +7,7 @@ set_clock_uncertainty -hold 30 [get_pins {u_level_buffers.u_bank_*.u_ram/clk}]
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set out build/route
-set final build/final
-file mkdir $out $final
+file mkdir $out
 
 # GLOBAL ROUTING
 # Signals stay on M2 to M7, and the M8 and M9 tracks carry only the grid.
@@ -25,7 +24,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Hold keeps 20 ps at global route, because detailed routing took about 12 ps from a repaired path (run route-02).
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
@@ -48,7 +48,6 @@ check_antennas -report_file $out/antenna.rpt
 # DETAILED ROUTING
 set_thread_count 8
 detailed_route -output_drc $out/drc.rpt -verbose 1 -drc_report_iter_step 5
-write_db $out/routed.odb
 
 # FILL
 # Only plain fillers go in after routing, because decap cells could break spacing to the wires. Rows next to SLVT
@@ -57,5 +56,10 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 global_connect
 check_placement -verbose
 
-write_db $final/mgu.odb
-write_def $final/mgu.def
+write_db $out/mgu.odb
+
+# ROUTED PARASITICS
+# Extraction drops the router's patches from the database in memory, so it runs only after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/mgu.spef

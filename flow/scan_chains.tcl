@@ -98,7 +98,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set driver [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
+  # The name has no brackets: with scan_out_buffer[N], the timer matched neither net of the buffer to the SPEF.
+  set driver [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $output_net
   lassign [location [lindex $flops end]] x y

@@ -1,0 +1,150 @@
+source flow/corners.tcl
+read_db build/route/mgu.odb
+set out build/eco
+set final build/final
+file mkdir $out $final
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The parasitics of the routing stage are read after the constraints, because a load set later is not timed until
+# then. The rules hold one RC set, so both corners read the same file. With extracted wires the SRAM pins keep the
+# hold uncertainty of the constraints.
+set ::clock_tree_built 1
+read_sdc constraints/mgu_flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+source $platform/setRC.tcl
+read_spef -corner ss build/route/mgu.spef
+read_spef -corner ff build/route/mgu.spef
+
+proc report_slack {file} {
+  report_checks -path_delay max -scenes ss -format slack_only > $file
+  report_tns -max >> $file
+  report_checks -path_delay min -scenes ff -format slack_only >> $file
+  report_checks -path_delay min -scenes ss -format slack_only >> $file
+  report_check_types -violators -max_slew -max_capacitance -max_fanout >> $file
+}
+report_slack $out/before.rpt
+report_checks -path_delay min -scenes ss -group_path_count 20 -format end > $out/hold_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end >> $out/hold_before.rpt
+puts [exec cat $out/before.rpt]
+
+# MISSES
+# Setup counts with scan_en at 0, as in the functional mode, since shift runs at 10 ns. Hold counts with scan_en free,
+# which covers both modes.
+set hold_slack [sta::worst_slack_cmd min]
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+unset_case_analysis [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew or capacitance violations" [expr {$setup_slack * 1e12}] \
+  [expr {$hold_slack * 1e12}] $electrical]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  # Nothing to mend, so the routed database stands as it is and the router does not run again.
+  write_db $final/mgu.odb
+  write_def $final/mgu.def
+  exit
+}
+
+# WIRES BEFORE REPAIR
+# The router may touch nets beyond those it is asked to route. Every net that keeps its pins must keep its wires.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+}
+
+# PLACEMENT BEFORE REPAIR
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# Only the new and resized cells may move, so the routed neighbours stay where they are.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 2
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# CHANGED NETS
+# A net whose pins were added, removed, moved or resized loses its wires and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed [$net getName] $net
+  }
+}
+foreach {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# WIRES AFTER REPAIR
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $changed $name] || ![dict exists $signatures $name]} continue
+  if {[dict get $signatures $name] ne [wire_signature $net]} {
+    lappend touched $name
+  }
+}
+if {[llength $touched]} {
+  error "the router rewired [llength $touched] nets outside the change: [lrange $touched 0 9]"
+}
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $final/mgu.odb
+write_def $final/mgu.def
+
+# TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef -corner ss $out/eco.spef
+read_spef -corner ff $out/eco.spef
+report_slack $out/after.rpt
+puts [exec cat $out/after.rpt]
