@@ -128,6 +128,8 @@ detailed_placement
 # The tree builder gives the clock gates a tree of their own, as it does macros. Clusters of up to 16 gates within
 # 100 um keep that tree shallower than the default clusters do.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# Sign-off holds clock pins to 60 ps of slew at TT. The tree's repair works at SS, where slews run about a fifth longer.
+set_max_transition -clock_path 55 [get_clocks clk]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 100 -repair_clock_nets \
   -apply_ndr none
@@ -250,6 +252,128 @@ foreach {buffer sram} $sram_buffers {
   puts $report [format "%s on the net of %s, clock at %.1f ps, estimated" [$sram getName] [$driver getName] \
     [arrival $sram clk]]
 }
+
+# PORT REGISTERS
+# A register on a port path must be clocked within 5% of the period of the mean arrival, since the port budgets count
+# from that mean. One that lies more than 30 ps away moves to the clock net of its own gate's tree, within 40 um,
+# whose arrival brings it closest to the mean.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+set port_registers {}
+set forward {}
+set backward {}
+foreach name {src_valid src_data src_last res_ready scan_in src_ready res_valid res_data res_level res_last scan_out} {
+  foreach bterm [$block getBTerms] {
+    set parts [split [$bterm getName] {[]}]
+    if {[lindex $parts 0] ne $name} continue
+    if {[string match scan_* $name] && [lindex $parts 1] == 16} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+}
+set seen {}
+while {[llength $forward]} {
+  set net [lindex $forward 0]
+  set forward [lrange $forward 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set port_registers [$inst getName] $inst
+    } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $backward]} {
+  set net [lindex $backward 0]
+  set backward [lrange $backward 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    dict set port_registers [$inst getName] $inst
+  } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+}
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match clk_trunk_buffer* [$inst getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set domain_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [string match clk_sram* [$output getName]]} continue
+  dict lappend domain_drivers [[clock_root $output] getName] $inst
+}
+set moved 0
+set outliers 0
+dict for {name inst} $port_registers {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set register_arrival [arrival $inst CLK]
+  if {abs($register_arrival - $mean_arrival) <= 30} continue
+  incr outliers
+  set driver [[$net getFirstOutput] getInst]
+  set pin_delay [expr {$register_arrival - [arrival $driver Y]}]
+  lassign [center $inst] register_x register_y
+  set root [[clock_root $net] getName]
+  if {![dict exists $domain_drivers $root]} continue
+  set best ""
+  foreach candidate [dict get $domain_drivers $root] {
+    lassign [center $candidate] x y
+    if {abs($x - $register_x) + abs($y - $register_y) > 40 * $dbu} continue
+    set cost [expr {abs([arrival $candidate Y] + $pin_delay - $mean_arrival)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  if {$best ne "" && $best ne $driver && $best_cost < abs($register_arrival - $mean_arrival)} {
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set remaining 0
+dict for {name inst} $port_registers {
+  if {abs([arrival $inst CLK] - $mean_arrival) > 47} {
+    incr remaining
+  }
+}
+puts $report [format "%d port registers, %d more than 30 ps from the mean, %d moved, %d beyond 47 ps after" \
+  [dict size $port_registers] $outliers $moved $remaining]
 close $report
 
 # CONSTRAINTS AFTER THE TREE
