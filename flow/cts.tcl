@@ -86,9 +86,10 @@ puts $report [format "sinks %d centroid %.2f %.2f stages %d length %.1f um" $sin
   [expr {double($centroid_x) / $dbu}] [expr {double($centroid_y) / $dbu}] $stages [expr {double($length) / $dbu}]]
 close $report
 
-# The trunk wires are twice the default width and spacing. The stub from the pin keeps the default rule, because
-# the next pin stands at the normal pitch beside it.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# The trunk wires keep twice the default spacing, which halves their coupling. They keep the default width, since the
+# deck forbids a width of an even multiple of the minimum (M4.W.3), which double-width jogs broke in run route-02. The
+# stub from the pin keeps the default rule, because the next pin stands at the normal pitch beside it.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
