@@ -58,3 +58,14 @@ run that decided something is in this folder under the run's name.
      - 0 (router)
      - 14,621 (61%) after the tree
      - ``route-01.rst``
+   * - route-02
+     - 3c392de (RTL), 32b477d (back end), cb10e28 (clock tree)
+     - routing, ECO, GDS, full sign-off
+     - +6.07 (flow mode, after the ECO)
+     - 0
+     - +8.53 (FF), +21.23 (SS)
+     - 0 (global route)
+     - 0 (router); sign-off: 1 open net, 4 M4.W.3, 2 Min_Area
+     - 11,879 cells (sign-off figure)
+     - ``route-02.rst``
+
