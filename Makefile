@@ -165,10 +165,11 @@ check-final: $(FINAL)/mgu.odb
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
 
-# Every check runs, and the target fails when any of them failed.
+# Every check runs, and the target fails when any of them failed. The sign-off figures go to runs/signoff.csv, which
+# is committed with the run record, so that a later run shows any figure that moved.
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
