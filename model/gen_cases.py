@@ -370,8 +370,44 @@ def cancellation_cases():
     return regions
 
 
+# ROUND BIT AT DISTANCE 17
+# With w2 = w3 = 0 a level 1 output reads only its own quad, and
+# out = (h(2y) - h(2y-1)) / 2 with h = (t(2x) - t(2x-1)) / 2. In one row of each
+# quad the smaller tap is 2^-17 of the larger 2^k, with the significand 1.0 or
+# 1.5, so the row sum rounds on the round bit alone (an exact tie) or on the
+# round bit and the last sticky bit. The other row cancels it to 0 or 2^(k-18),
+# which the encode keeps.
+ROUND_BIT_WEIGHTS = (-1024, 1024, 0, 0)
+
+
+def round_bit_region(rng):
+    texels = [rgb9e5_texel(rng) for _ in range(TEXELS)]
+    for y in range(1, 16):
+        for x in range(1, 16):
+            k = rng.randrange(1, 16)
+            large = [model.round_float(Fraction(2) ** k)] * 3
+            small = [model.round_float(Fraction(2) ** (k - 17) * rng.choice([1, Fraction(3, 2)])) for _ in range(3)]
+            large_texel = model.encode(model.FORMAT_RGB9E5, large + [0])
+            small_texel = model.encode(model.FORMAT_RGB9E5, small + [0])
+
+            # The larger tap sits in the even column or in the odd one.
+            if rng.getrandbits(1):
+                quad = [[small_texel, large_texel], [0, large_texel]]
+            else:
+                quad = [[large_texel, 0], [large_texel, small_texel]]
+            for j in range(2):
+                for i in range(2):
+                    texels[32 * (2 * y - 1 + j) + 2 * x - 1 + i] = quad[j][i]
+    return texels
+
+
+def round_bit_cases():
+    rng = random.Random(909)
+    return [region(model.FORMAT_RGB9E5, model.KERNEL_KAISER, ROUND_BIT_WEIGHTS, round_bit_region(rng))]
+
+
 def sweep_cases():
-    return encode_sweep_cases() + alignment_cases() + cancellation_cases()
+    return encode_sweep_cases() + alignment_cases() + cancellation_cases() + round_bit_cases()
 
 
 def sweep_bins_reached(regions):
