@@ -30,6 +30,14 @@ if {abs($utilization - 54.0) > 0.5} {
   fail "starting utilization $utilization%, expected 54%"
 }
 
+# Outline fixed at RTL freeze
+if {[$die dx] != 199152 * $dbu / 1000 || [$die dy] != 124470 * $dbu / 1000} {
+  fail [format "die %.3f x %.3f um, the frozen outline is 199.152 x 124.470 um" [um [$die dx]] [um [$die dy]]]
+}
+if {[$core dx] != 196992 * $dbu / 1000 || [$core dy] != 122310 * $dbu / 1000} {
+  fail [format "core %.3f x %.3f um, the frozen outline is 196.992 x 122.310 um" [um [$core dx]] [um [$core dy]]]
+}
+
 # LEVEL BUFFER SRAMS
 # Expected row, orientation and pair order of every bank.
 set expected {
