@@ -151,10 +151,17 @@ scan-shift: $(SCAN_DB)
 	@tail -3 $(BUILD)/scan_shift/scan_shift.log
 	@grep -q '^SCAN PASS 17 chains' $(BUILD)/scan_shift/scan_shift.log
 
+# Placement runs beside the sign-off checks, and its log is printed once they are done.
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) fourstate
-	$(MAKE) place
+	@mkdir -p $(BUILD)
+	$(MAKE) place > $(BUILD)/ci_place.log 2>&1 & \
+	place=$$!; \
+	status=0; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
+	$(MAKE) fourstate || status=1; \
+	wait $$place || status=1; \
+	cat $(BUILD)/ci_place.log; \
+	exit $$status
 	$(MAKE) early
 	$(MAKE) check
 
