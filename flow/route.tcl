@@ -18,7 +18,9 @@ global_route -congestion_iterations 30 -congestion_report_file $out/congestion.r
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+# Slew and capacitance keep a fifth of their limits in hand. In run route-03 a net of 99 loads met the 320 ps slew
+# limit on global routes and reached 350 ps once routed, which cost 11 ps of setup at SS.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
