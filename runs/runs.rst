@@ -68,4 +68,13 @@ run that decided something is in this folder under the run's name.
      - 0 (router); sign-off: 1 open net, 4 M4.W.3, 2 Min_Area
      - 11,879 cells (sign-off figure)
      - ``route-02.rst``
-
+   * - route-03
+     - 8874131 (RTL), 5b883b2 (scripts)
+     - routing; the ECO stage stopped on neighbouring nets rewired
+     - -11.42 (routed, before the ECO)
+     - -0.026
+     - +4.85 (FF), +12.59 (SS)
+     - 0 (global route)
+     - 0 (router)
+     - 14,592 (61%) after the tree
+     - ``route-03.rst``
