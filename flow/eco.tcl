@@ -48,7 +48,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 }
 
 # WIRES BEFORE REPAIR
-# The router may touch nets beyond those it is asked to route. Every net that keeps its pins must keep its wires.
+# The router may touch nets beyond those it is asked to route, so every net's wiring is noted.
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -120,30 +120,108 @@ global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
 # WIRES AFTER REPAIR
-set touched {}
+# The router also rewires nets beside the change, and in run route-02 it left one of them open without a violation.
+# Every net that it touched is checked once extracted: its resistor network must join all of its pins.
+set touched [dict keys $changed]
+set rewired 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $changed $name] || ![dict exists $signatures $name]} continue
   if {[dict get $signatures $name] ne [wire_signature $net]} {
     lappend touched $name
+    incr rewired
   }
 }
-if {[llength $touched]} {
-  error "the router rewired [llength $touched] nets outside the change: [lrange $touched 0 9]"
-}
+puts "eco: the router rewired $rewired nets beside the change"
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
-write_db $final/mgu.odb
-write_def $final/mgu.def
+# Extraction drops the router's patches in memory, so the database is written first and copied once it passes.
+write_db $out/mgu.odb
+write_def $out/mgu.def
 
-# TIMING AFTER THE ECO
+# OPEN NETS
+proc open_nets {spef names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set ids {}
+  set broken {}
+  set handle [open $spef]
+  set id ""
+  while {[gets $handle line] >= 0} {
+    set fields [split [string trim $line]]
+    set key [lindex $fields 0]
+    if {$id eq ""} {
+      if {[llength $fields] == 2 && [regexp {^\*[0-9]+$} $key]} {
+        set name [string map {\\ {}} [lindex $fields 1]]
+        if {[dict exists $wanted $name]} {
+          dict set ids $key $name
+        }
+      } elseif {$key eq "*D_NET" && [dict exists $ids [lindex $fields 1]]} {
+        set id [lindex $fields 1]
+        set pins {}
+        set parent {}
+        set section ""
+      }
+      continue
+    }
+    switch -- $key {
+      *CONN - *CAP - *RES {
+        set section $key
+      }
+      *END {
+        set roots {}
+        foreach pin $pins {
+          set node $pin
+          while {[dict exists $parent $node]} {
+            set node [dict get $parent $node]
+          }
+          dict set roots $node 1
+        }
+        if {[dict size $roots] > 1} {
+          lappend broken [dict get $ids $id]
+        }
+        set id ""
+      }
+      default {
+        if {$section eq "*CONN" && $key in {*I *P}} {
+          lappend pins [lindex $fields 1]
+        } elseif {$section eq "*RES" && [llength $fields] >= 3} {
+          set a [lindex $fields 1]
+          set b [lindex $fields 2]
+          while {[dict exists $parent $a]} {
+            set a [dict get $parent $a]
+          }
+          while {[dict exists $parent $b]} {
+            set b [dict get $parent $b]
+          }
+          if {$a ne $b} {
+            dict set parent $a $b
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  return $broken
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
+set broken [open_nets $out/eco.spef $touched]
+if {[llength $broken]} {
+  error "[llength $broken] of [llength $touched] routed nets do not join all their pins: [lrange $broken 0 9]"
+}
+file copy -force $out/mgu.odb $final/mgu.odb
+file copy -force $out/mgu.def $final/mgu.def
+
+# TIMING AFTER THE ECO
 read_spef -corner ss $out/eco.spef
 read_spef -corner ff $out/eco.spef
 report_slack $out/after.rpt
