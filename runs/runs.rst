@@ -78,3 +78,13 @@ run that decided something is in this folder under the run's name.
      - 0 (router)
      - 14,592 (61%) after the tree
      - ``route-03.rst``
+   * - route-04
+     - 8874131 (RTL), bef54a9 (scripts)
+     - GDS, views, full sign-off (one check fails: clock slew at TT)
+     - +4.10
+     - 0
+     - +14.6 (FF), +26.3 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,592 (61%) after the tree
+     - ``route-04.rst``

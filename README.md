@@ -8,61 +8,101 @@ normal maps, and returns every level on a second stream, bit-exact against
 its reference model. It is hardened on ASAP7 as one flat macro with eight
 256x32 SRAMs, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Placed MGU](runs/place-02/layout.png)
+![Routed MGU](runs/route-04/layout.png)
 
-Placed layout of run place-02: SRAMs (dark) at the west edge, the datapath
+Routed layout of run route-04: SRAMs (dark) at the west edge, the datapath
 columns of the four lanes (black) fixed in the middle, and registers coloured
 by unit (lanes red, green, blue and purple, decode orange, renormalization
 brown, encode pink, level buffers cyan); logic gates are grey.
 
+The block is not signed off. In the full sign-off run of route-04
+(`make signoff`) two checks miss: the clock-pin slew at TT exceeds 60 ps on
+7 pins, and the rtl check finds registers that it cannot match to the RTL
+(see Status). The same run failed eight more checks only because pending
+rows from route-01 still stood, while every item of those checks passed.
+Those rows are removed, and the run has not been repeated.
+
 ## Targets and results
 
-Figures come from commit 29dbeea (placement, bench) unless a row names another. A run name refers to the run table in
-`runs/runs.rst`.
+A run name refers to the run table in `runs/runs.rst`. Run route-04 is the
+frozen RTL (commit 8874131) built from synthesis to GDS with the scripts of
+commit bef54a9 by `make signoff`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 943 ps, WNS >= 0 after routing | WNS -0.42 ps after placement (ideal clocks) | place-02 |
-| trial target at placement | WNS no worse than -47 ps | -0.42 ps | place-02 |
-| setup after routing, extracted | every mode and corner | met (+1.44 ps at SS in func) | route-01 |
-| hold at FF | met | -5.0 ps on one scan input path (-18.8 at SS) | route-01 |
+| core clock at SS, setup | 943 ps, met in every mode and corner | +4.10 ps at SS in `func`; shift +377.7 ps | route-04 (sign-off) |
+| hold at FF | met | +14.6 ps at FF, +26.3 ps at SS | route-04 (sign-off) |
+| trial target at placement | WNS no worse than -47 ps | -7.08 ps | route-03 placement |
 | box region | at most 1,500 clocks | 1,276 | bench `test=workload` |
 | Kaiser region | at most 3,500 clocks | 3,276 | bench `test=workload` |
 | read-to-write latency | at most 44 clocks | 34 | bench `test=workload` |
-| bit-exact results | every beat | 12 of 12 bench runs pass | `signoff --only bench` |
-| size | about 51,000 cells | 85,602 cells after synthesis | place-02 |
-| outline | 1.6:1 at 54% | 198.7 x 124.2 um, 54.0% | place-02 |
-| clock insertion / skew at SS | 350 ps / 80 ps | 353.9 ps / 93.4 ps (from SPEF) | route-01 |
-| routing | no router violation, no overflow | 0 violations, 0 overflow | route-01 |
-| SLVT share | at most 32% of cells | 0.03% after repair | place-02 |
-| static IR drop | 3% per rail | not run yet | |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | `signoff --only mutants` on commit faaa4a3 |
-| coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.9% of branches | `signoff --only coverage` on commit faaa4a3 |
+| bit-exact results | every beat | 12 of 12 bench runs pass, RTL and gate level | route-04 (sign-off) |
+| size | about 51,000 cells | 85,906 cells after synthesis (pending row `planned_size`) | route-04 |
+| outline | 1.6:1 at 54%, fixed at RTL freeze | 199.152 x 124.470 um, 53.9% | route-04 |
+| clock insertion at SS | at most 350 ps (plan: 300) | 323.5 ps | route-04, `tests/flow/clock_report.tcl` |
+| clock skew at SS | at most 80 ps (plan: 60) | 73.1 ps | route-04, `tests/flow/clock_report.tcl` |
+| clock-pin slew at TT | at most 60 ps | 67.5 ps on 7 of 8,041 pins (pending row `mgu:clocks`) | route-04 (sign-off) |
+| port registers at every corner | within 5% of the period of the mean arrival | met | route-04 (sign-off) |
+| routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 390,008 um | route-04 |
+| DRC and LVS | no class beyond a stock block's | pass | route-04 (sign-off) |
+| static IR drop | 3% per rail, 3 mW for each SRAM | 1.83% VDD, 1.68% VSS at 70.2 mW | route-04 (sign-off) |
+| SLVT share | at most 32% of cells | 2.34% (2,259 of 96,363 cells) | route-04, `make check-final` |
+| datapath registers on their slots | every one after routing | 2,057 of 2,057 | route-04, `make check-final` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in control; the two survivors cannot change a beat (below) | route-04 (sign-off) |
+| coverage | 90% of lines and branches | pass (100% of lines, 99.9% of branches at commit faaa4a3) | route-04 (sign-off), and in CI |
 | four-state outputs after reset | none unknown | none unknown | `make fourstate` |
-| scan shift | every chain | 17 of 17 chains shift a random pattern | `make scan-shift` on the placement of commit faaa4a3 |
+| scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist (rerun after a fix of the test's cell models) | route-04, `make scan-shift` |
 
 ## Status
 
+RTL freeze is declared at commit 8874131. The outline is fixed from then on:
+a die of 199.152 x 124.470 um (24,789 um2) and a core of 196.992 x 122.310 um
+(24,094 um2), 1.6 times as wide as tall, from 53.9% starting utilization of
+the frozen netlist (85,906 cells). An RTL change now needs a reason from a
+report, a review or a failing test, written in its commit and run record.
+
 Closed: the specification, the reference model, the complete RTL at full
 size (`TEXELS_PER_CLOCK` = 2), the testbench and both throughput goals, the
-constraints by mode, and the flow through placement with scan flops and clock
-gates in.
+constraints by mode, scan and clock gating, the flow to GDS with hand-off
+views, and the project's own checks.
 
-Open, and not signed off:
+Open:
 
-* The netlist is about 50% over the planned size (see the cell table in
-  `runs/place-02.rst`); the planned size is corrected to the measured
+* Clock-pin slew at TT: 67.5 ps against 60 ps on 7 pins behind the
+  write-back clock gate of the output counter, whose registers spread over
+  about 90 um. The next step is a tree of its own for that gate (or a clone
+  of the gate) and a slew limit that the tree's repair obeys.
+* The rtl check: 154 registers in renormalization differ from the RTL
+  beside 53 RTL registers that synthesis folds away and the check leaves
+  free. The synthesized and final netlists are equivalent and the bench
+  passes on both the RTL and the final netlist, but the cause is not shown.
+* The insertion delay and skew meet their limits but not the plan's targets
+  of 300 and 60 ps.
+* The netlist is about 70% over the planned size (see `runs/place-02.rst`
+  for the cells by unit); the planned size is corrected to the measured
   figure, and the design is neither padded nor cut.
-* A first pass through the clock tree, routing and GDS (run route-01) met
-  setup at every corner but misses the clock insertion and skew limits, hold
-  on one scan input, port buffering and parasitics on 44 nets. Its
-  netlist-based checks (equivalence, structure, crossings, power, IR drop)
-  did not run because of a name clash of clock buffers, fixed in the script
-  but not rerun. The block is not signed off, and RTL freeze is not declared.
-* `TEXELS_PER_CLOCK` = 4 is not implemented; the RTL stops elaboration for
-  any value but 2.
+* `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
+  elaboration for any value but 2.
+* CI takes about 25 minutes, over the 20-minute aim.
 
 Open items of the sign-off stand in `signoff/pending`.
+
+Weaknesses known and not tested from the ports:
+
+* The pending settings hold one region. That is safe because the next
+  region's first beat cannot be accepted before the running region's first
+  read, a margin of about 470 clocks with the present latency. Nothing in the
+  RTL checks it.
+* The box kernel's pair clear in the lanes reads the live kernel setting.
+  It is right because the settings change only while the lanes are idle
+  before a region's first read.
+* Two mutants survive (a far-path flush for an exponent of exactly 1 in the
+  lane adders, and a stage valid of lane B stuck at 1). Neither can change a
+  result beat: every value that reaches a lane adder is a multiple of 2^-49,
+  and lane B's valid only enables clock gates and hold registers that then
+  reload equal values.
+* Timing paths through the SRAMs rest on their typical-only Liberty view
+  behind a 10% derate, so those figures are estimates.
 
 ## Tools
 
@@ -75,16 +115,24 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
     make synth           # Yosys, cells per unit in build/synth/units.rpt
     make place           # floorplan, scan swap, datapath columns, placement, repair
-    make check           # floorplan and scan targets on the placed database
+    make check           # floorplan, scan and SLVT targets on the placed database
+    make cts route eco   # clock tree, routing, ECO on the routed database
+    make finish views    # netlist, SPEF, SDC, GDS, LEF and Liberty at SS and FF in build/final
+    make check-final     # floorplan check and clock report on the final database
     make fourstate       # four-state run: no output unknown after reset
     make scan-shift      # shift a pattern through all 17 chains of the placed netlist
+    make signoff         # everything to GDS, the sign-off command and the project's checks
     make ci              # the test command that CI runs
 
-`make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,mutants`,
-the four-state run, the flow through global placement and repair (which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and the
-floorplan check. `build/` may be a link to a folder outside the repository.
+`make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,coverage,mutants`
+and the four-state run while the flow runs through global placement and
+repair (which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), then
+`signoff run --early` on the placed database and the floorplan check. A
+clean-clone run of commit 97b3073 with an empty HOME passed in 1,492 s on a
+loaded machine, over the 20-minute aim. `make signoff` takes about 2 hours at
+8 threads and records the sign-off figures in `runs/signoff.csv`. `build/`
+may be a link to a folder outside the repository.
 
 ## Layout of the repository
 
@@ -98,4 +146,4 @@ floorplan check. `build/` may be a link to a folder outside the repository.
 | `constraints/` | SDC for `func`, `shift` and the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `runs/` | run table, run records, sign-off figures, layout pictures and report excerpts |
