@@ -83,7 +83,7 @@ Open:
   figure, and the design is neither padded nor cut.
 * `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
   elaboration for any value but 2.
-* CI takes about 25 minutes, over the 20-minute aim.
+* CI takes about 28 minutes, over the 20-minute aim.
 
 Open items of the sign-off stand in `signoff/pending`.
 
@@ -129,8 +129,8 @@ and the four-state run while the flow runs through global placement and
 repair (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database and the floorplan check. A
-clean-clone run of commit 97b3073 with an empty HOME passed in 1,492 s on a
-loaded machine, over the 20-minute aim. `make signoff` takes about 2 hours at
+clean-clone run of commit e762bf6 with an empty HOME passed in 1,661 s, over
+the 20-minute aim. `make signoff` takes about 2 hours at
 8 threads and records the sign-off figures in `runs/signoff.csv`. `build/`
 may be a link to a folder outside the repository.
 
