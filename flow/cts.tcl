@@ -103,6 +103,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES SPLIT BY CLUSTER
+# A gate whose registers lie in two groups far apart gets a second gate on the same clock, enable and test enable,
+# and each gate then drives one group. The output counter's write-back gate clocks the word and position registers
+# beside the level buffers and the data registers 130 um east of them; the tree builder hung three data registers
+# on a leaf beside the first group, and their clock pins reached 67.5 ps of slew at TT in run route-04, against 60.
+# Gates whose registers span more than 120 um, half-perimeter, are split in two by a two-means clustering.
+set split_limit [expr {120 * $dbu}]
+set split_report {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $split_limit} continue
+  # Two-means from the two extreme sinks along the longer side.
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set axis 1
+  } else {
+    set axis 2
+  }
+  set ordered [lsort -integer -index $axis $sinks]
+  set means [list [lrange [lindex $ordered 0] 1 2] [lrange [lindex $ordered end] 1 2]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set distances [lmap mean $means { expr {abs($x - [lindex $mean 0]) + abs($y - [lindex $mean 1])} }]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $side [concat [lindex $groups $side] [list $sink]]
+    }
+    set means [lmap group $groups {
+      list [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    }]
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set clone_net [odb::dbNet_create $block [$gated getName]_clone]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach sink [lindex $groups 1] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation {*}[lindex $means 1]
+  $clone setPlacementStatus PLACED
+  lappend split_report [format "%s split: %d and %d registers, groups at (%.1f, %.1f) and (%.1f, %.1f) um" \
+    [$inst getName] [llength [lindex $groups 0]] [llength [lindex $groups 1]] \
+    {*}[lmap value [concat {*}$means] { expr {double($value) / $dbu} }]]
+}
+global_connect
+
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Placement leaves a gate near its enable logic, up to 120 um from its registers, and the tree builder then balances
 # the whole clock to that gate's deep subtree. Each gate moves to the centroid of its registers, and its enable path
@@ -226,6 +288,9 @@ while {[llength $pending]} {
 }
 set mean_arrival [expr {$arrival_sum / $register_count}]
 set report [open $out/trunk.rpt a]
+foreach line $split_report {
+  puts $report $line
+}
 puts $report [format "mean register arrival %.1f ps over %d registers, estimated" $mean_arrival $register_count]
 foreach {buffer sram} $sram_buffers {
   set delay [expr {[arrival $sram clk] - [arrival $buffer A]}]
@@ -410,5 +475,21 @@ report_clock_latency -clocks clk >> $out/timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} >> $out/timing.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 >> $out/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout >> $out/timing.rpt
+
+# Clock-pin slew, estimated at the corners loaded; sign-off holds it to 60 ps at TT from the extracted wires.
+set worst_slew 0.0
+set worst_pin ""
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [$inst getName]/CLK
+  }
+}
+set report [open $out/trunk.rpt a]
+puts $report [format "worst register clock-pin slew %.1f ps at %s, estimated" $worst_slew $worst_pin]
+close $report
 
 write_db $out/mgu.odb
