@@ -1,6 +1,9 @@
 // Rounded product of two floats, or of a float and a 12-bit weight, two clocks.
 module mgu_fmul #(
-  parameter WEIGHT_OPERAND = 0
+  parameter WEIGHT_OPERAND = 0,
+  // 1 where a and b carry the same float. The exponent base, twice the
+  // exponent less 127, is then always odd, and its low bit is not held.
+  parameter SQUARE = 0
 ) (
   input  wire        clk,
   input  wire        reset_n,
@@ -183,7 +186,9 @@ module mgu_fmul #(
   reg [NORMAL_WIDTH-1:0] s1_carry_row;
   reg                    s1_zero;
   reg                    s1_sign;
-  reg [9:0]              s1_exponent_base;
+  /* verilator lint_off UNDRIVEN */
+  reg [9:0]              s1_exponent_base;   // bit 0 is not held in a square
+  /* verilator lint_on UNDRIVEN */
   wire                   s1_clk;
 
   mgu_clock_gate u_s1_gate (
@@ -206,8 +211,18 @@ module mgu_fmul #(
     s1_carry_row <= carry_row;
     s1_zero <= operand_zero;
     s1_sign <= product_sign;
-    s1_exponent_base <= exponent_base;
+    s1_exponent_base[9:1] <= exponent_base[9:1];
   end
+
+  generate
+    if (!SQUARE) begin : g_exponent_low
+      always @(posedge s1_clk) begin
+        s1_exponent_base[0] <= exponent_base[0];
+      end
+    end
+  endgenerate
+
+  wire [9:0] held_exponent_base = {s1_exponent_base[9:1], SQUARE ? 1'b1 : s1_exponent_base[0]};
 
   // ADD WITH ROUNDING INJECTED
   // The top bit lands on NORMAL_WIDTH-1 or the place below. Each sum carries
@@ -234,13 +249,13 @@ module mgu_fmul #(
   wire [14:0] fraction = high ? {high_fraction[14:1], high_fraction[0] & ~high_tie} : {low_fraction[14:1], low_fraction[0] & ~low_tie};
 
   // EXPONENT AND FLUSH
-  wire [32:0] exponent_one = fast_add({22'd0, s1_exponent_base}, 32'd0, 1'b1);
-  wire [32:0] exponent_two = fast_add({22'd0, s1_exponent_base}, 32'd1, 1'b1);
+  wire [32:0] exponent_one = fast_add({22'd0, held_exponent_base}, 32'd0, 1'b1);
+  wire [32:0] exponent_two = fast_add({22'd0, held_exponent_base}, 32'd1, 1'b1);
   wire [9:0]  exponent_high = round_carry ? exponent_two[9:0] : exponent_one[9:0];
-  wire        flush_low = s1_exponent_base[9] | (s1_exponent_base == 10'd0);
+  wire        flush_low = held_exponent_base[9] | (held_exponent_base == 10'd0);
   wire        flush_high = round_carry ? (exponent_two[9] | (exponent_two[9:0] == 10'd0)) : (exponent_one[9] | (exponent_one[9:0] == 10'd0));
   wire        flush = s1_zero | (high ? flush_high : flush_low);
-  wire [7:0]  exponent = high ? exponent_high[7:0] : s1_exponent_base[7:0];
+  wire [7:0]  exponent = high ? exponent_high[7:0] : held_exponent_base[7:0];
   wire [23:0] rounded_product = flush ? 24'd0 : {s1_sign, exponent, fraction};
 
   // STAGE 2: ROUNDED PRODUCT

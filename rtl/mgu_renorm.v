@@ -107,7 +107,7 @@ module mgu_renorm (
   wire [23:0] length_squared;           // sign always 0
   /* verilator lint_on UNUSEDSIGNAL */
 
-  mgu_fmul #(.WEIGHT_OPERAND(0)) u_square_x (
+  mgu_fmul #(.WEIGHT_OPERAND(0), .SQUARE(1)) u_square_x (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
@@ -119,7 +119,7 @@ module mgu_renorm (
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  mgu_fmul #(.WEIGHT_OPERAND(0)) u_square_y (
+  mgu_fmul #(.WEIGHT_OPERAND(0), .SQUARE(1)) u_square_y (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
@@ -131,7 +131,7 @@ module mgu_renorm (
   );
 
   // z is squared two clocks late, from its carried copy, to meet x*x + y*y.
-  mgu_fmul #(.WEIGHT_OPERAND(0)) u_square_z (
+  mgu_fmul #(.WEIGHT_OPERAND(0), .SQUARE(1)) u_square_z (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
@@ -195,7 +195,9 @@ module mgu_renorm (
 
   // CLOCK 8: SEED
 
-  wire [23:0] table_a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [23:0] table_a;                  // bits 23:16 are SEED_A_TOP
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [23:0] table_b;
 
   mgu_rsqrt_table u_rsqrt_table (
@@ -213,23 +215,28 @@ module mgu_renorm (
     .gated_clk (seed_clk)
   );
 
+  // Every A of the table, and the float one, lies in [0.5, 2): its sign is 0 and its exponent 126 or 127, so its
+  // bits 23:16 are 8'h3F. Only bits 15:0 are held here and in the Newton step.
+  localparam [7:0] SEED_A_TOP = FLOAT_ONE[23:16];
+
   reg        seed_zero;
   reg [7:0]  seed_half_exponent;
-  reg [23:0] seed_a;
+  reg [15:0] seed_a_low;
   reg [23:0] seed_b;
   reg [23:0] seed_u;
+  wire [23:0] seed_a = {SEED_A_TOP, seed_a_low};
 
   always @(posedge seed_clk) begin
     seed_u <= {1'b0, split_parity ? 8'd128 : 8'd127, split_fraction};
     if (carried_snorm[7]) begin
       seed_zero <= split_zero;
       seed_half_exponent <= split_half_exponent;
-      seed_a <= table_a;
+      seed_a_low <= table_a[15:0];
       seed_b <= table_b;
     end else begin
       seed_zero <= 1'b0;
       seed_half_exponent <= 8'd0;
-      seed_a <= FLOAT_ONE;
+      seed_a_low <= FLOAT_ONE[15:0];
       seed_b <= 24'd0;
     end
   end
@@ -283,13 +290,13 @@ module mgu_renorm (
       assign newton_half_exponent[n] = half_exponent_q;
 
       if (n <= 10) begin : g_hold_a
-        reg [23:0] a_q;
+        reg [15:0] a_q;
 
         always @(posedge newton_clk) begin
-          a_q <= newton_a[n - 1];
+          a_q <= newton_a[n - 1][15:0];
         end
 
-        assign newton_a[n] = a_q;
+        assign newton_a[n] = {SEED_A_TOP, a_q};
       end
     end
   endgenerate
