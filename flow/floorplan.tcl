@@ -13,7 +13,9 @@ set_dont_use $dont_use
 read_sdc constraints/mgu_flow.sdc
 
 # OUTLINE
-# The core holds the synthesized cells and the SRAMs at 54% utilization, and the die is 1.6 times as wide as tall.
+# Fixed at RTL freeze (commit 8874131). The core then held that netlist's 10,178 um2 of cells and 2,809 um2 of SRAM
+# at 53.9% (54% asked), and the die is 1.6 times as wide as tall: 453 rows of 0.27 um and 3,648 sites of 0.054 um
+# inside a margin of 1.08 um. Later netlists keep the outline, and the report gives their starting utilization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,19 +29,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set aspect 1.6
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
+set core_rows 453
+set core_sites 3648
 set die_height [expr {$core_rows * $row_height + 2.0 * $margin}]
-set core_sites [expr {int(round(($aspect * $die_height - 2.0 * $margin) / $site_width))}]
 set die_width [expr {$core_sites * $site_width + 2.0 * $margin}]
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
