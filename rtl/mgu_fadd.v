@@ -1,5 +1,9 @@
 // Rounded sum or difference of two floats, two clocks.
-module mgu_fadd (
+module mgu_fadd #(
+  // 1 where neither operand is ever negative and subtract is tied to 1:
+  // every operation is then a subtraction, and that is not held.
+  parameter SUBTRACT_ONLY = 0
+) (
   input  wire        clk,
   input  wire        reset_n,
   input  wire        scan_en,
@@ -99,7 +103,9 @@ module mgu_fadd (
   // STAGE 1: ALIGNED OPERANDS
   reg        s1_valid;
   reg        s1_sign;
-  reg        s1_subtract;
+  /* verilator lint_off UNDRIVEN */
+  reg        s1_subtract;            // not held where SUBTRACT_ONLY
+  /* verilator lint_on UNDRIVEN */
   reg        s1_near;
   reg [7:0]  s1_exponent;
   reg [15:0] s1_larger;
@@ -127,7 +133,6 @@ module mgu_fadd (
   // top bit of the difference sits one place lower.
   always @(posedge s1_clk) begin
     s1_sign <= near ? (near_b_larger ? b_sign : a[23]) : larger_sign;
-    s1_subtract <= effective_subtract;
     s1_near <= near;
     s1_exponent <= effective_subtract ? exponent_down[7:0] : larger_exponent;
     s1_larger <= larger_significand;
@@ -136,31 +141,41 @@ module mgu_fadd (
     s1_near_difference <= near_difference[15:0];
   end
 
+  generate
+    if (!SUBTRACT_ONLY) begin : g_subtract
+      always @(posedge s1_clk) begin
+        s1_subtract <= effective_subtract;
+      end
+    end
+  endgenerate
+
+  wire held_subtract = SUBTRACT_ONLY ? 1'b1 : s1_subtract;
+
   // FAR PATH ADD AND ROUND
   // The top bit lands on one of two places (19 or 18 for a sum, 18 or 17
   // for a difference). Both sums carry a half unit at their own place, and
   // the lower one tells which place holds, so the round needs no increment
   // after the add.
   wire [20:0] larger_field = {2'b00, s1_larger, 3'b000};
-  wire [20:0] smaller_field = {2'b00, s1_smaller, s1_sticky} ^ {21{s1_subtract}};
-  wire [20:0] inject_low = s1_subtract ? 21'd2 : 21'd4;
-  wire [20:0] inject_high = s1_subtract ? 21'd4 : 21'd8;
+  wire [20:0] smaller_field = {2'b00, s1_smaller, s1_sticky} ^ {21{held_subtract}};
+  wire [20:0] inject_low = held_subtract ? 21'd2 : 21'd4;
+  wire [20:0] inject_high = held_subtract ? 21'd4 : 21'd8;
   wire [20:0] low_save = larger_field ^ smaller_field ^ inject_low;
   wire [20:0] low_carry = (larger_field & smaller_field) | (larger_field & inject_low) | (smaller_field & inject_low);
   wire [20:0] high_save = larger_field ^ smaller_field ^ inject_high;
   wire [20:0] high_carry = (larger_field & smaller_field) | (larger_field & inject_high) | (smaller_field & inject_high);
-  wire [32:0] low_sum = fast_add({11'd0, low_save}, {10'd0, low_carry, 1'b0}, s1_subtract);
-  wire [32:0] high_sum = fast_add({11'd0, high_save}, {10'd0, high_carry, 1'b0}, s1_subtract);
+  wire [32:0] low_sum = fast_add({11'd0, low_save}, {10'd0, low_carry, 1'b0}, held_subtract);
+  wire [32:0] high_sum = fast_add({11'd0, high_save}, {10'd0, high_carry, 1'b0}, held_subtract);
 
-  wire        high = s1_subtract ? (low_sum[19] | low_sum[18]) : (low_sum[20] | low_sum[19]);
-  wire        round_carry = s1_subtract ? high_sum[19] : high_sum[20];
+  wire        high = held_subtract ? (low_sum[19] | low_sum[18]) : (low_sum[20] | low_sum[19]);
+  wire        round_carry = held_subtract ? high_sum[19] : high_sum[20];
   reg  [14:0] far_fraction;
   reg         far_tie;
 
   // A tie leaves the guard bit clear and nothing below it, and then the
   // kept value is made even.
   always @* begin
-    case ({s1_subtract, high})
+    case ({held_subtract, high})
       2'b01: begin
         far_fraction = high_sum[18:4];
         far_tie = (high_sum[3:0] == 4'd0);

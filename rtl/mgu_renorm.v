@@ -302,7 +302,7 @@ module mgu_renorm (
   endgenerate
 
   /* verilator lint_off PINCONNECTEMPTY */
-  mgu_fadd u_newton (
+  mgu_fadd #(.SUBTRACT_ONLY(1)) u_newton (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
