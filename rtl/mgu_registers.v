@@ -240,7 +240,14 @@ module mgu_registers (
   end
 
   // STATUS AND COUNTERS
-  // A flag raised in the clock of its write-1-to-clear stays set.
+  // A flag raised in the clock of its write-1-to-clear stays set. Each count's
+  // increment depends on its own register only, and is kept as a net of its
+  // own so that synthesis builds it apart from the count enable: the stall
+  // flag arrives late from the read issue, and folded into the increment it
+  // led a chain of eight OR5 gates (run route-05, placement).
+  (* keep *) wire [31:0] regions_next = regions_q + 32'd1;
+  (* keep *) wire [31:0] stalls_next = stalls_q + 32'd1;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       regions_open_q <= 2'd0;
@@ -265,10 +272,10 @@ module mgu_registers (
         last_missing_q <= 1'b0;
       end
       if (region_finished) begin
-        regions_q <= regions_q + 32'd1;
+        regions_q <= regions_next;
       end
       if (stall) begin
-        stalls_q <= stalls_q + 32'd1;
+        stalls_q <= stalls_next;
       end
     end
   end
