@@ -88,3 +88,13 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,592 (61%) after the tree
      - ``route-04.rst``
+   * - route-05
+     - 0957bde (RTL 999b534), one ``make signoff`` from a clean clone
+     - GDS, views, full sign-off (one check fails: rtl)
+     - +4.20
+     - 0
+     - +11.3 (FF), +19.6 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,593 (61%) after the tree
+     - ``route-05.rst``
