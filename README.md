@@ -8,50 +8,50 @@ normal maps, and returns every level on a second stream, bit-exact against
 its reference model. It is hardened on ASAP7 as one flat macro with eight
 256x32 SRAMs, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Routed MGU](runs/route-04/layout.png)
+![Routed MGU](runs/route-05/layout.png)
 
-Routed layout of run route-04: SRAMs (dark) at the west edge, the datapath
+Routed layout of run route-05: SRAMs (dark) at the west edge, the datapath
 columns of the four lanes (black) fixed in the middle, and registers coloured
 by unit (lanes red, green, blue and purple, decode orange, renormalization
 brown, encode pink, level buffers cyan); logic gates are grey.
 
-The block is not signed off. In the full sign-off run of route-04
-(`make signoff`) two checks miss: the clock-pin slew at TT exceeds 60 ps on
-7 pins, and the rtl check finds registers that it cannot match to the RTL
-(see Status). The same run failed eight more checks only because pending
-rows from route-01 still stood, while every item of those checks passed.
-Those rows are removed, and the run has not been repeated.
+The block is not signed off. In run route-05, one `make signoff` from a
+clean clone of commit 0957bde, every check of the sign-off command passes
+but one: the rtl check cannot pair 24 registers of the renormalization's
+Newton step with the RTL (see Status). The RTL change for it (e440097) is
+built by run route-06, which is not yet recorded.
 
 ## Targets and results
 
-A run name refers to the run table in `runs/runs.rst`. Run route-04 is the
-frozen RTL (commit 8874131) built from synthesis to GDS with the scripts of
-commit bef54a9 by `make signoff`.
+A run name refers to the run table in `runs/runs.rst`. Run route-05 is
+commit 0957bde (RTL 999b534) built from synthesis to GDS and signed off by one
+`make signoff` from a clean clone.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 943 ps, met in every mode and corner | +4.10 ps at SS in `func`; shift +377.7 ps | route-04 (sign-off) |
-| hold at FF | met | +14.6 ps at FF, +26.3 ps at SS | route-04 (sign-off) |
-| trial target at placement | WNS no worse than -47 ps | -7.08 ps | route-03 placement |
+| core clock at SS, setup | 943 ps, met in every mode and corner | +4.20 ps at SS in `func`; shift +381.1 ps | route-05 (sign-off) |
+| hold at FF | met | +11.3 ps at FF, +19.6 ps at SS | route-05 (sign-off) |
+| trial target at placement | WNS no worse than -47 ps | -7.08 ps (route-03); -112.85 ps in route-05 on one counter path, recovered by the clock tree stage | route-03, route-05 |
 | box region | at most 1,500 clocks | 1,276 | bench `test=workload` |
 | Kaiser region | at most 3,500 clocks | 3,276 | bench `test=workload` |
 | read-to-write latency | at most 44 clocks | 34 | bench `test=workload` |
-| bit-exact results | every beat | 12 of 12 bench runs pass, RTL and gate level | route-04 (sign-off) |
-| size | about 51,000 cells | 85,906 cells after synthesis (pending row `planned_size`) | route-04 |
-| outline | 1.6:1 at 54%, fixed at RTL freeze | 199.152 x 124.470 um, 53.9% | route-04 |
-| clock insertion at SS | at most 350 ps (plan: 300) | 323.5 ps | route-04, `tests/flow/clock_report.tcl` |
-| clock skew at SS | at most 80 ps (plan: 60) | 73.1 ps | route-04, `tests/flow/clock_report.tcl` |
-| clock-pin slew at TT | at most 60 ps | 67.5 ps on 7 of 8,041 pins (pending row `mgu:clocks`) | route-04 (sign-off) |
-| port registers at every corner | within 5% of the period of the mean arrival | met | route-04 (sign-off) |
-| routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 390,008 um | route-04 |
-| DRC and LVS | no class beyond a stock block's | pass | route-04 (sign-off) |
-| static IR drop | 3% per rail, 3 mW for each SRAM | 1.83% VDD, 1.68% VSS at 70.2 mW | route-04 (sign-off) |
-| SLVT share | at most 32% of cells | 2.34% (2,259 of 96,363 cells) | route-04, `make check-final` |
-| datapath registers on their slots | every one after routing | 2,057 of 2,057 | route-04, `make check-final` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in control; the two survivors cannot change a beat (below) | route-04 (sign-off) |
-| coverage | 90% of lines and branches | pass (100% of lines, 99.9% of branches at commit faaa4a3) | route-04 (sign-off), and in CI |
-| four-state outputs after reset | none unknown | none unknown | `make fourstate` |
-| scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist (rerun after a fix of the test's cell models) | route-04, `make scan-shift` |
+| bit-exact results | every beat | 12 of 12 bench runs pass, RTL and gate level | route-05 (sign-off) |
+| size | about 51,000 cells | 86,281 cells after synthesis (pending row `planned_size`) | route-05 |
+| outline | 1.6:1 at 54%, fixed at RTL freeze | 199.152 x 124.470 um, 54.04% | route-05 |
+| clock insertion at SS | at most 350 ps (plan: 300) | 296.7 ps | route-05, `tests/flow/clock_report.tcl` |
+| clock skew at SS | at most 80 ps (plan: 60) | 57.4 ps | route-05, `tests/flow/clock_report.tcl` |
+| clock-pin slew at TT | at most 60 ps | 28.3 ps | route-05 (sign-off) |
+| port registers at every corner | within 5% of the period of the mean arrival | met (port skew 25.2 ps) | route-05 (sign-off) |
+| routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 399,380 um | route-05 |
+| DRC and LVS | no class beyond a stock block's | pass | route-05 (sign-off) |
+| static IR drop | 3% per rail, 3 mW for each SRAM | 1.84% at 70.0 mW | route-05 (sign-off) |
+| SLVT share | at most 32% of cells | 2.25% (2,169 of 96,390 cells) | route-05, `make check-final` |
+| datapath registers on their slots | every one after routing | 2,057 of 2,057 | route-05, `make check-final` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot change a beat (below) | route-05 (sign-off) |
+| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | route-05 (sign-off), and in CI |
+| RTL against the final netlist | every register proved | 24 of 8,286 registers unpaired (rtl check) | route-05 (sign-off) |
+| four-state outputs after reset | none unknown | none unknown | route-05, `make fourstate` |
+| scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist | route-05, `make scan-shift` |
 
 ## Status
 
@@ -60,6 +60,11 @@ a die of 199.152 x 124.470 um (24,789 um2) and a core of 196.992 x 122.310 um
 (24,094 um2), 1.6 times as wide as tall, from 53.9% starting utilization of
 the frozen netlist (85,906 cells). An RTL change now needs a reason from a
 report, a review or a failing test, written in its commit and run record.
+Three followed, each giving its report: 999b534 and e440097 stop holding
+renormalization register bits whose next state is a constant (the rtl check
+of routes 04 and 05), and dd3f77b builds the REGIONS and STALLS increments
+apart from their enables (placement timing of route-05). The floorplan script
+keeps the frozen outline for every later netlist.
 
 Closed: the specification, the reference model, the complete RTL at full
 size (`TEXELS_PER_CLOCK` = 2), the testbench and both throughput goals, the
@@ -68,22 +73,16 @@ views, and the project's own checks.
 
 Open:
 
-* Clock-pin slew at TT: 67.5 ps against 60 ps on 7 pins behind the
-  write-back clock gate of the output counter, whose registers spread over
-  about 90 um. The next step is a tree of its own for that gate (or a clone
-  of the gate) and a slew limit that the tree's repair obeys.
-* The rtl check: 154 registers in renormalization differ from the RTL
-  beside 53 RTL registers that synthesis folds away and the check leaves
-  free. The synthesized and final netlists are equivalent and the bench
-  passes on both the RTL and the final netlist, but the cause is not shown.
-* The insertion delay and skew meet their limits but not the plan's targets
-  of 300 and 60 ps.
+* The rtl check in route-05: the 24 bits of the Newton step's sum are not
+  paired, behind its operation flag, whose next state is always 1 and which
+  synthesis removes. RTL e440097 stops holding the flag; run route-06 builds
+  it and is not yet recorded.
 * The netlist is about 70% over the planned size (see `runs/place-02.rst`
   for the cells by unit); the planned size is corrected to the measured
   figure, and the design is neither padded nor cut.
 * `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
   elaboration for any value but 2.
-* CI takes about 28 minutes, over the 20-minute aim.
+* CI takes about 25 minutes, over the 20-minute aim.
 
 Open items of the sign-off stand in `signoff/pending`.
 
@@ -96,11 +95,18 @@ Weaknesses known and not tested from the ports:
 * The box kernel's pair clear in the lanes reads the live kernel setting.
   It is right because the settings change only while the lanes are idle
   before a region's first read.
-* Two mutants survive (a far-path flush for an exponent of exactly 1 in the
-  lane adders, and a stage valid of lane B stuck at 1). Neither can change a
-  result beat: every value that reaches a lane adder is a multiple of 2^-49,
-  and lane B's valid only enables clock gates and hold registers that then
-  reload equal values.
+* Three mutants survive (a far-path flush for an exponent of exactly 1 in
+  the lane adders, a stage valid of lane B stuck at 1, and lane A's reset of
+  its half tag at stage 3 lost). None can change a result beat: every value
+  that reaches a lane adder is a multiple of 2^-49; lane B's valid only
+  enables clock gates and hold registers that then reload equal values; and
+  the half tag is read only with a pair-sum valid that reset clears, while
+  the tag's stale value leaves the stage in the first clock after reset
+  (`runs/route-05.rst`).
+* The REGIONS and STALLS counters increment through a ripple of eight OR5
+  gates (the netlist of route-05). With the enables kept apart since
+  dd3f77b the increment no longer follows the late stall flag, but it stays
+  the register file's slowest logic.
 * Timing paths through the SRAMs rest on their typical-only Liberty view
   behind a 10% derate, so those figures are estimates.
 
@@ -122,6 +128,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make fourstate       # four-state run: no output unknown after reset
     make scan-shift      # shift a pattern through all 17 chains of the placed netlist
     make signoff         # everything to GDS, the sign-off command and the project's checks
+    python3 runs/excerpts.py RUN   # layout picture and report excerpts of a run into runs/RUN
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,coverage,mutants`
@@ -130,8 +137,7 @@ repair (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database and the floorplan check. A
 clean-clone run of commit e762bf6 with an empty HOME passed in 1,661 s, over
-the 20-minute aim. `make signoff` takes about 2 hours at
-8 threads and records the sign-off figures in `runs/signoff.csv`. `build/`
+the 20-minute aim. `make signoff` took 7,777 s at 8 threads in route-05 and records the sign-off figures in `runs/signoff.csv`. `build/`
 may be a link to a folder outside the repository.
 
 ## Layout of the repository
