@@ -98,3 +98,13 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,593 (61%) after the tree
      - ``route-05.rst``
+   * - route-06
+     - dd3f77b (RTL), one ``make signoff`` from a clean clone
+     - GDS, views, full sign-off: SIGNOFF PASS
+     - +5.07
+     - 0
+     - +10.4 (FF), +13.8 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,504 (60%) after the tree
+     - ``route-06.rst``

@@ -2,16 +2,16 @@ name,figure,value
 mgu,bench_box_region_cycles,1276
 mgu,bench_kaiser_region_cycles,3276
 mgu,bench_latency,34
-mgu,cell_area_um2,11955.9
+mgu,cell_area_um2,11855.7
 mgu,core_area_um2,24094.1
 mgu,die_area_um2,24788.4
 mgu,excepted_endpoints,712
 mgu,exceptions,11
-mgu,hold_slack_ns,0.014618
+mgu,hold_slack_ns,0.010405
 mgu,max_delays_ns,0.943
 mgu,period_ns,0.943
-mgu,power_mw,70.1638
-mgu,setup_slack_ns,0.004096
-mgu,synth_cells,85862
-mgu,timed_endpoints,33384
-mgu,wire_length_um,390008
+mgu,power_mw,70.1171
+mgu,setup_slack_ns,0.00507
+mgu,synth_cells,85874
+mgu,timed_endpoints,33386
+mgu,wire_length_um,389476

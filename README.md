@@ -8,50 +8,50 @@ normal maps, and returns every level on a second stream, bit-exact against
 its reference model. It is hardened on ASAP7 as one flat macro with eight
 256x32 SRAMs, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Routed MGU](runs/route-05/layout.png)
+![Routed MGU](runs/route-06/layout.png)
 
-Routed layout of run route-05: SRAMs (dark) at the west edge, the datapath
+Routed layout of run route-06: SRAMs (dark) at the west edge, the datapath
 columns of the four lanes (black) fixed in the middle, and registers coloured
 by unit (lanes red, green, blue and purple, decode orange, renormalization
 brown, encode pink, level buffers cyan); logic gates are grey.
 
-The block is not signed off. In run route-05, one `make signoff` from a
-clean clone of commit 0957bde, every check of the sign-off command passes
-but one: the rtl check cannot pair 24 registers of the renormalization's
-Newton step with the RTL (see Status). The RTL change for it (e440097) is
-built by run route-06, which is not yet recorded.
+The block is signed off: in run route-06, one `make signoff` from a clean
+clone of commit dd3f77b, the sign-off command reported SIGNOFF PASS (27
+checks passed, none open) and the project's own checks passed (floorplan and
+slots, clock report, four-state run, scan shift). The limits of what those
+checks show are listed under Status.
 
 ## Targets and results
 
-A run name refers to the run table in `runs/runs.rst`. Run route-05 is
-commit 0957bde (RTL 999b534) built from synthesis to GDS and signed off by one
-`make signoff` from a clean clone.
+A run name refers to the run table in `runs/runs.rst`. Run route-06 is
+commit dd3f77b built from synthesis to GDS and signed off by one
+`make signoff` from a clean clone, in 6,425 s at 8 threads.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 943 ps, met in every mode and corner | +4.20 ps at SS in `func`; shift +381.1 ps | route-05 (sign-off) |
-| hold at FF | met | +11.3 ps at FF, +19.6 ps at SS | route-05 (sign-off) |
-| trial target at placement | WNS no worse than -47 ps | -7.08 ps (route-03); -112.85 ps in route-05 on one counter path, recovered by the clock tree stage | route-03, route-05 |
-| box region | at most 1,500 clocks | 1,276 | bench `test=workload` |
-| Kaiser region | at most 3,500 clocks | 3,276 | bench `test=workload` |
-| read-to-write latency | at most 44 clocks | 34 | bench `test=workload` |
-| bit-exact results | every beat | 12 of 12 bench runs pass, RTL and gate level | route-05 (sign-off) |
-| size | about 51,000 cells | 86,281 cells after synthesis (pending row `planned_size`) | route-05 |
-| outline | 1.6:1 at 54%, fixed at RTL freeze | 199.152 x 124.470 um, 54.04% | route-05 |
-| clock insertion at SS | at most 350 ps (plan: 300) | 296.7 ps | route-05, `tests/flow/clock_report.tcl` |
-| clock skew at SS | at most 80 ps (plan: 60) | 57.4 ps | route-05, `tests/flow/clock_report.tcl` |
-| clock-pin slew at TT | at most 60 ps | 28.3 ps | route-05 (sign-off) |
-| port registers at every corner | within 5% of the period of the mean arrival | met (port skew 25.2 ps) | route-05 (sign-off) |
-| routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 399,380 um | route-05 |
-| DRC and LVS | no class beyond a stock block's | pass | route-05 (sign-off) |
-| static IR drop | 3% per rail, 3 mW for each SRAM | 1.84% at 70.0 mW | route-05 (sign-off) |
-| SLVT share | at most 32% of cells | 2.25% (2,169 of 96,390 cells) | route-05, `make check-final` |
-| datapath registers on their slots | every one after routing | 2,057 of 2,057 | route-05, `make check-final` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot change a beat (below) | route-05 (sign-off) |
-| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | route-05 (sign-off), and in CI |
-| RTL against the final netlist | every register proved | 24 of 8,286 registers unpaired (rtl check) | route-05 (sign-off) |
-| four-state outputs after reset | none unknown | none unknown | route-05, `make fourstate` |
-| scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist | route-05, `make scan-shift` |
+| core clock at SS, setup | 943 ps, met in every mode and corner | +5.07 ps at SS in `func`; shift +393.2 ps | route-06 (sign-off) |
+| hold at FF | met | +10.4 ps at FF, +13.8 ps at SS | route-06 (sign-off) |
+| trial target at placement | WNS no worse than -47 ps | +1.53 ps | route-06 placement |
+| box region | at most 1,500 clocks | 1,276 | route-06 (sign-off bench, `test=workload`) |
+| Kaiser region | at most 3,500 clocks | 3,276 | route-06 (sign-off bench, `test=workload`) |
+| read-to-write latency | at most 44 clocks | 34 | route-06 (sign-off bench, `test=workload`) |
+| bit-exact results | every beat | 12 of 12 bench runs pass, RTL and gate level | route-06 (sign-off) |
+| RTL against the final netlist | every register | rtl and equiv pass (20 of 25,049 points by random cycles, below) | route-06 (sign-off) |
+| size | about 51,000 cells | 85,918 cells after synthesis (pending row `planned_size`) | route-06 |
+| outline | 1.6:1 at 54%, fixed at RTL freeze | 199.152 x 124.470 um; 53.94% at the start | route-06 |
+| clock insertion at SS | at most 350 ps (plan: 300) | 308.9 ps (296.7 in route-05) | route-06, `tests/flow/clock_report.tcl` |
+| clock skew at SS | at most 80 ps (plan: 60) | 72.3 ps (57.4 in route-05) | route-06, `tests/flow/clock_report.tcl` |
+| clock-pin slew at TT | at most 60 ps | 44.8 ps | route-06 (sign-off) |
+| port registers at every corner | within 5% of the period of the mean arrival | met (port skew 25.1 ps at SS) | route-06 (sign-off) |
+| routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 389,475 um | route-06 |
+| DRC and LVS | no class beyond a stock block's | pass | route-06 (sign-off) |
+| static IR drop | 3% per rail, 3 mW for each SRAM | 1.84% at 70.1 mW | route-06 (sign-off) |
+| SLVT share | at most 32% of cells | 2.04% (1,959 of 96,083 cells) | route-06, `make check-final` |
+| datapath registers on their slots | every one after routing | 2,057 of 2,057 | route-06, `make check-final` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot change a beat (below) | route-06 (sign-off) |
+| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | route-06 (sign-off), and in CI |
+| four-state outputs after reset | none unknown | none unknown | route-06, `make fourstate` |
+| scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist | route-06, `make scan-shift` |
 
 ## Status
 
@@ -73,10 +73,9 @@ views, and the project's own checks.
 
 Open:
 
-* The rtl check in route-05: the 24 bits of the Newton step's sum are not
-  paired, behind its operation flag, whose next state is always 1 and which
-  synthesis removes. RTL e440097 stops holding the flag; run route-06 builds
-  it and is not yet recorded.
+* The clock misses the plan's targets of 300 ps insertion and 60 ps skew in
+  route-06 (308.9 and 72.3 ps) after meeting them in route-05 (296.7 and
+  57.4 ps) with the same scripts; the limits of 350 and 80 ps hold in both.
 * The netlist is about 70% over the planned size (see `runs/place-02.rst`
   for the cells by unit); the planned size is corrected to the measured
   figure, and the design is neither padded nor cut.
@@ -87,6 +86,13 @@ Open:
 Open items of the sign-off stand in `signoff/pending`.
 
 Weaknesses known and not tested from the ports:
+
+* The rtl check proves all but 20 of 25,049 compare points; bit 0 of the
+  carry-save sum row in the twelve lane multipliers and bits 7:6 of the
+  level buffers' B addresses rest on 20,000 random cycles (route-06). rtl
+  and equiv compare with scan_en = 0; scan rests on the scan shift run.
+* Hold is met by 10.4 ps at FF with 6,999 hold buffers from the tree stage
+  (route-06).
 
 * The pending settings hold one region. That is safe because the next
   region's first beat cannot be accepted before the running region's first
@@ -136,8 +142,9 @@ and the four-state run while the flow runs through global placement and
 repair (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database and the floorplan check. A
-clean-clone run of commit e762bf6 with an empty HOME passed in 1,661 s, over
-the 20-minute aim. `make signoff` took 7,777 s at 8 threads in route-05 and records the sign-off figures in `runs/signoff.csv`. `build/`
+clean-clone run of commit 6e837e4 with an empty HOME passed in 1,740 s at 6
+threads while a full flow run shared the machine, over the 20-minute
+aim. `make signoff` took 6,425 s at 8 threads in route-06 and records the sign-off figures in `runs/signoff.csv`. `build/`
 may be a link to a folder outside the repository.
 
 ## Layout of the repository
