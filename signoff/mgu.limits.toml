@@ -67,3 +67,10 @@ max = 1500
 [[goal]]
 figure = "bench_kaiser_region_cycles"
 max = 3500
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 199.152 x 124.470 um, 1.6:1, from 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 24788
+max = 24789
