@@ -54,14 +54,14 @@ puts $report [format "utilization_pct    %10.2f" [expr {100.0 * ($cell_area + $m
 close $report
 puts [exec cat $out/floorplan.rpt]
 
-# MACROS, PINS, TAPS AND GRID
+# MACROS, TAPS, GRID AND PINS
 source flow/macros.tcl
-source flow/pins.tcl
 
 # Rows shorter than ten sites between a macro halo and the core edge would hold cells too far from any tap.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width [expr {10 * $site_width}]
 
 source flow/pdn.tcl
+source flow/pins.tcl
 
 write_db $out/mgu.odb

@@ -7,11 +7,50 @@ proc port_names {patterns} {
 }
 
 # SOUTH-WEST CORNER
-# Clocks, resets and APB enter east of the south SRAM row, where the GPU clock spine ends.
-set corner_start [expr {$sram_east + 1.0}]
-set corner_end [expr {$corner_start + 30.0}]
-set_io_pin_constraint -region "bottom:$corner_start-$corner_end" -group -order \
-  -pin_names [concat {clk rst_n pclk presetn} [port_names {apb_*}]]
+# Clocks, resets and APB enter the south edge at the corner, clk first, where the GPU clock spine ends. The south
+# SRAM pair covers the corner but blocks only M1 to M4, so each pin runs north on its own M5 track over the SRAM. The
+# tracks under the SRAM grid's M5 straps are skipped, which is why the pins are placed after the grid.
+set corner_pins [concat {clk rst_n pclk presetn} [port_names {apb_*}]]
+set dbu [$block getDbUnitsPerMicron]
+set south_reach [expr {round(($margin + $sram_height + $halo_y) * $dbu)}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire yMin] >= $south_reach} continue
+      lappend straps [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+set track_offset 0.012
+set track_pitch 0.048
+set pin_width 0.024
+set pin_depth 0.084
+set clearance [expr {round((0.5 * $pin_width + 0.024) * $dbu)}]
+set track [expr {int(ceil(($margin - $track_offset) / $track_pitch))}]
+set corner_report {}
+foreach name $corner_pins {
+  while {1} {
+    set x [expr {round(($track_offset + $track * $track_pitch) * $dbu)}]
+    set free 1
+    foreach strap $straps {
+      if {$x + $clearance > [lindex $strap 0] && $x - $clearance < [lindex $strap 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} break
+    incr track
+  }
+  place_pin -pin_name $name -layer M5 -location [list [expr {double($x) / $dbu}] [expr {0.5 * $pin_depth}]] \
+    -pin_size [list $pin_width $pin_depth]
+  lappend corner_report [format "%-16s %8.3f" $name [expr {double($x) / $dbu}]]
+  # Every other track, as for the other pins.
+  incr track 2
+}
+set handle [open $out/corner_pins.rpt w]
+puts $handle [join $corner_report \n]
+close $handle
 
 # SOURCE STREAM
 # The source pins enter in the channel between the two SRAM rows.

@@ -99,8 +99,14 @@ if {[dict exists $boxes a0] && [lindex [dict get $boxes a0] 0] - [$core xMin] > 
 }
 
 # KEEP-OUTS
+# Global placement is not yet legal, so its cells may overlap a halo. The keep-outs are checked from detailed
+# placement on, and the final database's check holds them.
 set intruders [dict create]
-foreach inst [$block getInsts] {
+set legal [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
+if {!$legal} {
+  puts "keep-outs not checked: global placement is not legal"
+}
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   dict for {bank sram} $boxes {
@@ -115,6 +121,9 @@ dict for {bank names} $intruders {
 }
 
 # PIN SIDES
+# The clock, resets and APB lie within 12 um of the south-west corner on the south edge, clk nearest the corner.
+set corner_window [expr {12 * $dbu}]
+set corner_x [dict create]
 set south_top [expr {[$core yMin] + 42 * $dbu}]
 set north_bottom [expr {[$core yMax] - 42 * $dbu}]
 foreach bterm [$block getBTerms] {
@@ -145,11 +154,20 @@ foreach bterm [$block getBTerms] {
       fail "port $name is not on the north edge"
     }
   } elseif {$name in {clk rst_n pclk presetn} || [string match apb_* $name]} {
-    if {[$box yMin] != [$die yMin] || $x > [$die xMin] + [$die dx] / 2} {
-      fail "port $name is not on the south edge of the west half"
+    if {[$box yMin] != [$die yMin] || [$box xMax] > [$die xMin] + $corner_window} {
+      fail [format "port %s at (%.3f, %.3f) um is outside the south-west corner window" $name [um $x] [um $y]]
     }
+    dict set corner_x $name $x
   } else {
     fail "port $name has no assigned side"
+  }
+}
+
+if {[dict exists $corner_x clk]} {
+  dict for {name x} $corner_x {
+    if {$x < [dict get $corner_x clk]} {
+      fail "port $name lies nearer the south-west corner than clk"
+    }
   }
 }
 
