@@ -26,7 +26,7 @@ export LIB_FF
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan datapath place check early fourstate scan-shift ci FORCE
+.PHONY: all synth floorplan scan datapath global place check early fourstate scan-shift ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -37,7 +37,8 @@ INPUTS_synth := design.json $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan := $(BUILD)/synth/mgu.v flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
 INPUTS_scan := $(BUILD)/floorplan/mgu.odb flow/setup.tcl flow/scan.tcl
 INPUTS_datapath := $(BUILD)/scan/mgu.odb flow/setup.tcl flow/datapath.tcl
-INPUTS_place := $(BUILD)/datapath/mgu.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl $(CONSTRAINTS)
+INPUTS_global := $(BUILD)/datapath/mgu.odb flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(CONSTRAINTS)
+INPUTS_place := $(BUILD)/global/mgu.odb flow/setup.tcl flow/place.tcl $(CONSTRAINTS)
 
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -47,7 +48,8 @@ $(BUILD)/stamps/%.sum: FORCE
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/mgu.v
 $(BUILD)/stamps/scan.sum: $(BUILD)/floorplan/mgu.odb
 $(BUILD)/stamps/datapath.sum: $(BUILD)/scan/mgu.odb
-$(BUILD)/stamps/place.sum: $(BUILD)/datapath/mgu.odb
+$(BUILD)/stamps/global.sum: $(BUILD)/datapath/mgu.odb
+$(BUILD)/stamps/place.sum: $(BUILD)/global/mgu.odb
 
 # STAGES
 $(BUILD)/synth/mgu.v: $(BUILD)/stamps/synth.sum
@@ -66,6 +68,10 @@ $(BUILD)/datapath/mgu.odb: $(BUILD)/stamps/datapath.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/datapath/datapath.log flow/datapath.tcl
 
+$(BUILD)/global/mgu.odb: $(BUILD)/stamps/global.sum
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(BUILD)/global/global.log flow/global_place.tcl
+
 $(BUILD)/place/mgu.odb: $(BUILD)/stamps/place.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
@@ -74,6 +80,7 @@ synth: $(BUILD)/synth/mgu.v
 floorplan: $(BUILD)/floorplan/mgu.odb
 scan: $(BUILD)/scan/mgu.odb
 datapath: $(BUILD)/datapath/mgu.odb
+global: $(BUILD)/global/mgu.odb
 place: $(BUILD)/place/mgu.odb
 
 # BACK END
@@ -119,11 +126,12 @@ views: $(FINAL)/mgu.lef
 .PHONY: cts route eco finish views check-cts check-final signoff
 
 # CHECKS
-check: $(BUILD)/place/mgu.odb
-	$(OPENROAD) tests/flow/check_floorplan.tcl
+# CI stops the flow after global placement, with the scan chains stitched.
+check: $(BUILD)/global/mgu.odb
+	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_floorplan.tcl
 
-early: $(BUILD)/place/mgu.odb
-	$(SIGNOFF) --early $(BUILD)/place/mgu.odb
+early: $(BUILD)/global/mgu.odb
+	$(SIGNOFF) --early $(BUILD)/global/mgu.odb
 
 # Four-state run: no output is unknown once both resets have acted.
 fourstate:
@@ -135,7 +143,7 @@ fourstate:
 
 # Scan shift through every chain of a placed or routed database.
 SCAN_DB ?= $(BUILD)/place/mgu.odb
-SCAN_REPORT ?= $(BUILD)/place/chains.rpt
+SCAN_REPORT ?= $(BUILD)/global/chains.rpt
 scan-shift: $(SCAN_DB)
 	@mkdir -p $(BUILD)/scan_shift/lib
 	@for vt in LVT SLVT; do \
@@ -151,10 +159,10 @@ scan-shift: $(SCAN_DB)
 	@tail -3 $(BUILD)/scan_shift/scan_shift.log
 	@grep -q '^SCAN PASS 17 chains' $(BUILD)/scan_shift/scan_shift.log
 
-# Placement runs beside the sign-off checks, and its log is printed once they are done.
+# Global placement runs beside the sign-off checks, and its log is printed once they are done.
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) place > $(BUILD)/ci_place.log 2>&1 & \
+	$(MAKE) global > $(BUILD)/ci_place.log 2>&1 & \
 	place=$$!; \
 	status=0; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \

@@ -1,17 +1,11 @@
 source flow/setup.tcl
-read_db build/datapath/mgu.odb
+read_db build/global/mgu.odb
 read_sdc constraints/mgu_flow.sdc
 set_dont_use $dont_use
 source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 set out build/place
 file mkdir $out
-
-# GLOBAL PLACEMENT
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -density 0.65
-
-# SCAN CHAINS
-source flow/scan_chains.tcl
 
 # PORT BUFFERS
 # Every switching port meets one buffer beside its pin, so that the logic behind it sees a known drive and load. The
