@@ -63,16 +63,8 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set start_y [expr {[$core yMin] + 2 * $dbu}]
-# The pin lies under the south SRAM pair, so the first buffer stands just north of the SRAM and its halo.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {$start_x > [$box xMin] - 2 * $dbu && $start_x < [$box xMax] + 2 * $dbu && $start_y < [$box yMax] + 2 * $dbu} {
-    set start_y [expr {max($start_y, [$box yMax] + 2 * $dbu)}]
-  }
-}
 set length [expr {abs($centroid_x - $start_x) + abs($centroid_y - $start_y)}]
-set stages [expr {max(2, int(ceil(double($length) / $trunk_pitch)))}]
+set stages [expr {int(ceil(double($length) / $trunk_pitch)) + 1}]
 set trunk_nets {}
 # insert_buffer takes every load of the net it is given, so the buffers are inserted from the centroid back to the pin.
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {

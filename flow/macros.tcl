@@ -19,14 +19,15 @@ if {[dict size $banks] != 8} {
   error "found [dict size $banks] level-buffer SRAMs, expected 8"
 }
 
+# The south row starts a corner column east of the core edge, which leaves the south-west corner to the clock, reset
+# and APB pins and to the first clock trunk buffer.
+set corner_column 10.8
 set north_y [expr {$margin + floor(($core_top - $margin - $sram_height) / $row_height) * $row_height}]
 set rows [list \
-  [list 0 2 $margin MY R0] \
-  [list 1 3 $north_y R180 MX]]
-set pair_pitch [expr {2.0 * $sram_width + $channel}]
+  [list 0 2 $margin MY R0 [expr {$margin + $corner_column}]] \
+  [list 1 3 $north_y R180 MX $margin]]
 foreach row $rows {
-  lassign $row west_position east_position y a_orient b_orient
-  set x $margin
+  lassign $row west_position east_position y a_orient b_orient x
   foreach position [list $west_position $east_position] {
     set b_x [expr {$x + round(($sram_width + $channel) / $site_width) * $site_width}]
     place_macro -macro_name [dict get $banks a$position] -location [list $x $y] -orientation $a_orient
@@ -34,4 +35,3 @@ foreach row $rows {
     set x [expr {$b_x + ceil($sram_width / $site_width) * $site_width}]
   }
 }
-set sram_east $x

@@ -7,9 +7,9 @@ proc port_names {patterns} {
 }
 
 # SOUTH-WEST CORNER
-# Clocks, resets and APB enter the south edge at the corner, clk first, where the GPU clock spine ends. The south
-# SRAM pair covers the corner but blocks only M1 to M4, so each pin runs north on its own M5 track over the SRAM. The
-# tracks under the SRAM grid's M5 straps are skipped, which is why the pins are placed after the grid.
+# Clocks, resets and APB enter the south edge at the corner, clk first, where the GPU clock spine ends. The pins take
+# every other M5 track from the core edge and skip the tracks under the grid's M5 straps, so they are placed after the
+# grid.
 set corner_pins [concat {clk rst_n pclk presetn} [port_names {apb_*}]]
 set dbu [$block getDbUnitsPerMicron]
 set south_reach [expr {round(($margin + $sram_height + $halo_y) * $dbu)}]

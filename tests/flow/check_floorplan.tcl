@@ -94,8 +94,12 @@ foreach {west east} {b0 a2 b1 a3} {
     fail "SRAM $west is not west of $east"
   }
 }
-if {[dict exists $boxes a0] && [lindex [dict get $boxes a0] 0] - [$core xMin] > $row_height} {
-  fail "the SRAM rows do not start at the west edge of the core"
+# The north row starts at the west edge of the core, the south row one corner column of 10.8 um east of it.
+if {[dict exists $boxes a1] && [lindex [dict get $boxes a1] 0] - [$core xMin] > $row_height} {
+  fail "the north SRAM row does not start at the west edge of the core"
+}
+if {[dict exists $boxes a0] && abs([lindex [dict get $boxes a0] 0] - [$core xMin] - 10.8 * $dbu) > $row_height} {
+  fail "the south SRAM row does not start 10.8 um east of the west edge of the core"
 }
 
 # KEEP-OUTS
