@@ -108,3 +108,13 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,504 (60%) after the tree
      - ``route-06.rst``
+   * - size-01
+     - dd3f77b (RTL), synthesis only, operators kept apart
+     - cells per operator, ``runs/size_by_operator.py``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - ``size-01.rst``
