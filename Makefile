@@ -167,6 +167,8 @@ ci:
 	status=0; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) bench-checks || status=1; \
+	$(MAKE) unit-lane || status=1; \
 	wait $$place || status=1; \
 	cat $(BUILD)/ci_place.log; \
 	exit $$status
@@ -189,3 +191,36 @@ signoff: finish views
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
 	exit $$status
+
+# RTL CHECKS AND UNIT TESTS
+# The bench runs of design.json again, with checkers bound into the RTL modules. The checkers name RTL registers that
+# synthesis renames, so the sign-off bench and its gate-level runs leave tb/mgu_checks.sv out.
+.PHONY: bench-checks unit-lane
+CHECKS_DIR := $(BUILD)/bench_checks
+
+bench-checks:
+	@mkdir -p $(CHECKS_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --top-module mgu_tb -Mdir $(CHECKS_DIR)/obj -o bench tb/mgu_tb.sv tb/mgu_checks.sv $(RTL_FILES) tb/models/*.v \
+	  > $(CHECKS_DIR)/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/build.log; exit 1; }
+	python3 -c 'import json; bench = json.load(open("design.json")); period = bench["clocks"][0]["period_ns"]; \
+	  print("\n".join(f"{run} +period_ns={period}" for run in bench["bench"]["plusargs"]))' > $(CHECKS_DIR)/runs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r arguments; do \
+	  number=$$((number + 1)); \
+	  log=$(CHECKS_DIR)/run$$number.log; \
+	  $(CHECKS_DIR)/obj/bench $$arguments > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS $$arguments"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$arguments ($$log)"; \
+	    grep -m 5 'BENCH FAIL\|%Error' $$log; \
+	  fi; \
+	done < $(CHECKS_DIR)/runs.txt; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+unit-lane:
+	$(MAKE) -C tests/unit/lane test BUILD=$(abspath $(BUILD))/unit/lane JOBS=$(THREADS)

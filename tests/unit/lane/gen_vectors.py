@@ -119,6 +119,7 @@ def adder_cases(rng):
         for y in (0, model.pack(1, 0, 0x0001), model.pack(0, 1, 0), model.pack(0, 127, 0)):
             for subtract in (0, 1):
                 cases.append((x, y, subtract))
+    cases += lowest_exponent_cases()
     result = []
     for a, b, subtract in cases:
         try:
@@ -127,6 +128,25 @@ def adder_cases(rng):
             continue
         result.append((a, b, subtract, expected))
     return result
+
+
+# Exponent 1 against a zero of the other sign is a far-path difference whose
+# registered exponent is 0, the only case that must not flush. Every pairing
+# of exponents 0, 1 and 2 is taken in both orders, with both signs and both
+# operations, so no case rests on the random draws above.
+def lowest_exponent_cases():
+    fractions = (0, 0x0001, 0x2AAA, 0x4000, 0x5555, 0x7FFE, 0x7FFF)
+    cases = []
+    for exponent_a in (0, 1, 2):
+        for exponent_b in (0, 1, 2):
+            for fraction_a in fractions:
+                for fraction_b in fractions:
+                    for sign_a in (0, 1):
+                        for sign_b in (0, 1):
+                            for subtract in (0, 1):
+                                cases.append((model.pack(sign_a, exponent_a, fraction_a),
+                                              model.pack(sign_b, exponent_b, fraction_b), subtract))
+    return cases
 
 
 # WHOLE LANE OUTPUTS

@@ -15,7 +15,10 @@ module tb_fadd;
   wire       out_valid;
   wire [23:0] sum;
 
-  mgu_fadd dut (
+  // lane configuration
+  mgu_fadd #(
+    .SUBTRACT_ONLY (0)
+  ) dut (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (1'b0),
