@@ -88,14 +88,21 @@ INPUTS_cts := $(BUILD)/place/mgu.odb flow/corners.tcl flow/cts.tcl $(CONSTRAINTS
 INPUTS_route := $(BUILD)/cts/mgu.odb flow/corners.tcl flow/route.tcl $(CONSTRAINTS)
 INPUTS_eco := $(BUILD)/route/mgu.odb $(BUILD)/route/mgu.spef flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)
 INPUTS_finish := $(BUILD)/final/mgu.odb flow/corners.tcl flow/finish.tcl flow/stream.py constraints/mgu_func.sdc
-INPUTS_views := $(BUILD)/final/mgu.odb $(BUILD)/final/mgu_ss.spef flow/views.tcl constraints/mgu_func.sdc
+INPUTS_views := $(BUILD)/final/mgu.odb $(BUILD)/final/mgu_ss.spef $(BUILD)/final/mgu_ff.spef flow/corners.tcl \
+  flow/views.tcl flow/modes.tcl constraints/mgu_common.sdc constraints/mgu_func.sdc constraints/mgu_shift.sdc \
+  /opt/signoff/sdc.tcl
 FINAL := $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
+# The sign-off report joins the hand-off once it exists, so its content is an input of the packaging.
+INPUTS_handoff := $(BUILD)/stamps/views.sum $(FINAL)/mgu.gds $(FINAL)/mgu.lef $(FINAL)/mgu_ss.lib $(FINAL)/mgu_ff.lib \
+  flow/handoff.py flow/check_sdc.tcl flow/check_lef.tcl flow/datapath.tcl $(wildcard $(BUILD)/signoff/full/report.json)
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place/mgu.odb
 $(BUILD)/stamps/route.sum: $(BUILD)/cts/mgu.odb
 $(BUILD)/stamps/eco.sum: $(BUILD)/route/mgu.odb
 $(BUILD)/stamps/finish.sum: $(FINAL)/mgu.odb
 $(BUILD)/stamps/views.sum: $(FINAL)/mgu.odb $(FINAL)/mgu_ss.spef
+$(BUILD)/stamps/handoff.sum: $(FINAL)/mgu_ss.spef $(FINAL)/mgu.lef
 
 $(BUILD)/cts/mgu.odb: $(BUILD)/stamps/cts.sum
 	@mkdir -p $(@D)
@@ -114,14 +121,32 @@ $(FINAL)/mgu_ss.spef: $(BUILD)/stamps/finish.sum
 	klayout -b -r flow/stream.py > $(FINAL)/stream.log 2>&1 || { tail $(FINAL)/stream.log; exit 1; }
 
 $(FINAL)/mgu.lef: $(BUILD)/stamps/views.sum
+	@mkdir -p $(HANDOFF)
 	VIEW_CORNER=ff $(OPENROAD) -log $(FINAL)/views_ff.log flow/views.tcl
 	VIEW_CORNER=ss $(OPENROAD) -log $(FINAL)/views_ss.log flow/views.tcl
+	VIEW_MODE=func $(OPENROAD) -log $(FINAL)/modes_func.log flow/modes.tcl
+	VIEW_MODE=shift $(OPENROAD) -log $(FINAL)/modes_shift.log flow/modes.tcl
+
+# MANIFEST is written last, once every view is in place and the constraints and the abstract have been read back.
+$(HANDOFF)/MANIFEST: $(BUILD)/stamps/handoff.sum
+	rm -f $@
+	python3 flow/handoff.py package
+	for mode in func shift; do \
+	  log=$(FINAL)/check_$$mode.log; \
+	  VIEW_MODE=$$mode sta -no_init -no_splash -threads $(THREADS) -exit flow/check_sdc.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log; \
+	done
+	$(OPENROAD) -log $(FINAL)/check_lef.log flow/check_lef.tcl > /dev/null || { tail -20 $(FINAL)/check_lef.log; exit 1; }
+	@tail -1 $(FINAL)/check_lef.log
+	python3 flow/handoff.py manifest
 
 cts: $(BUILD)/cts/mgu.odb
 route: $(BUILD)/route/mgu.odb
 eco: $(FINAL)/mgu.odb
 finish: $(FINAL)/mgu_ss.spef
-views: $(FINAL)/mgu.lef
+views: $(HANDOFF)/MANIFEST
+	@python3 flow/handoff.py verify
 
 .PHONY: cts route eco finish views check-cts check-final signoff
 
@@ -183,10 +208,12 @@ check-final: $(FINAL)/mgu.odb
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
 
 # Every check runs, and the target fails when any of them failed. The sign-off figures go to runs/signoff.csv, which
-# is committed with the run record, so that a later run shows any figure that moved.
+# is committed with the run record, so that a later run shows any figure that moved. The views are packaged again
+# after the command, so that the hand-off carries its report.
 signoff: finish views
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
