@@ -197,6 +197,129 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t
   -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 100 -repair_clock_nets \
   -apply_ndr none
 
+# CLOCK BRANCHES TOWARDS THE MEAN
+# The tree builder balances the gated branches against the ungated tree in whole delay buffers and with clusters of
+# gates up to 100 um across, which left gated branches 35 ps ahead of the mean and the ungated leaves beside the SRAMs
+# 35 ps behind it. Each clock gate, and each ungated leaf buffer that drives only registers, moves to the net of the
+# ungated tree within 40 um whose arrival brings its registers' mean closest to the mean of all registers. Two passes
+# let the nets settle after their loads change.
+set_propagated_clock [get_clocks clk]
+proc arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+proc branch_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+set balance_report {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+
+  # Ungated tree buffers and the branches that hang on them
+  set taps {}
+  set branches {}
+  set pending [list $tap_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend branches [list $iterm [branch_registers [[$inst findITerm GCLK] getNet]]]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        # A tap above a large ungated subtree would slow all of it with the loads it takes.
+        if {[llength [branch_registers $output]] <= 30} {
+          lappend taps $inst
+        }
+        lappend pending $output
+        set only_registers 1
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ([[$load getMTerm] getName] ne "CLK" || [string match ICG* [[[$load getInst] getMaster] getName]])} {
+            set only_registers 0
+          }
+        }
+        if {$only_registers} {
+          lappend branches [list $iterm [branch_registers $output]]
+        }
+      }
+    }
+  }
+  set arrival_sum 0.0
+  set register_count 0
+  foreach branch $branches {
+    foreach register [lindex $branch 1] {
+      set arrival_sum [expr {$arrival_sum + [arrival $register CLK]}]
+      incr register_count
+    }
+  }
+  set target [expr {$arrival_sum / $register_count}]
+
+  set moved 0
+  set added {}
+  foreach branch $branches {
+    lassign $branch iterm registers
+    if {![llength $registers]} continue
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [arrival $register CLK]}]
+    }
+    set branch_arrival [expr {$sum / [llength $registers]}]
+    if {abs($branch_arrival - $target) <= 15} continue
+    set inst [$iterm getInst]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [center $inst] load_x load_y
+    lassign [center $driver] x y
+    set offset [expr {$branch_arrival - [arrival $driver Y] - 0.25 * abs($x - $load_x) / $dbu - 0.25 * abs($y - $load_y) / $dbu}]
+    set best ""
+    foreach candidate $taps {
+      if {$candidate eq $inst} continue
+      lassign [center $candidate] x y
+      set distance [expr {double(abs($x - $load_x) + abs($y - $load_y)) / $dbu}]
+      if {$distance > 40} continue
+      if {[llength [[[$candidate findITerm Y] getNet] getITerms]] > 24} continue
+      if {[dict exists $added [$candidate getName]] && [dict get $added [$candidate getName]] >= 3} continue
+      set predicted [expr {[arrival $candidate Y] + $offset + 0.25 * $distance}]
+      if {$best eq "" || abs($predicted - $target) < abs($best_predicted - $target)} {
+        set best $candidate
+        set best_predicted $predicted
+      }
+    }
+    if {$best ne "" && $best ne $driver && abs($best_predicted - $target) < abs($branch_arrival - $target) - 5} {
+      set net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+      dict incr added [$best getName]
+      lappend balance_report [format "pass %d: %s from %s to %s, %.1f ps to %.1f ps estimated, mean %.1f ps" $pass \
+        [$inst getName] [$driver getName] [$best getName] $branch_arrival \
+        $best_predicted $target]
+    }
+  }
+  lappend balance_report [format "pass %d: %d branches, %d moved" $pass [llength $branches] $moved]
+}
+estimate_parasitics -placement
+
 # SRAMS ON THE UNGATED TREE
 # Each SRAM gets a buffer of its own, so that its 25 fF pin slows no shared net. The buffer first hangs beside the
 # nearest leaf of the ungated register tree, which gives its own delay to the pin. It then moves to the net of the
@@ -258,11 +381,7 @@ global_connect
 detailed_placement
 
 # Arrivals with the tree's wires estimated on M5
-set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
-proc arrival {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
 set pending [list [[$block findBTerm clk] getNet]]
 set arrival_sum 0.0
 set register_count 0
@@ -288,7 +407,7 @@ while {[llength $pending]} {
 }
 set mean_arrival [expr {$arrival_sum / $register_count}]
 set report [open $out/trunk.rpt a]
-foreach line $split_report {
+foreach line [concat $split_report $balance_report] {
   puts $report $line
 }
 puts $report [format "mean register arrival %.1f ps over %d registers, estimated" $mean_arrival $register_count]
@@ -442,14 +561,80 @@ puts $report [format "%d port registers, %d more than 30 ps from the mean, %d mo
   [dict size $port_registers] $outliers $moved $remaining]
 close $report
 
+# CHAINS BY CLOCK LEAF
+# Placement stitched each chain by location, before the leaves existed, and a shift path whose capture leaf is
+# clocked later than its launch leaf needs hold buffers. Each chain keeps its flops and its ends, with the flops
+# grouped by leaf, the leaves in falling clock arrival and the flops of a leaf by location.
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} continue
+  set driver [[$si getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
+    dict set successor [[$driver getInst] getName] $inst
+  } else {
+    lappend heads $inst
+  }
+}
+foreach head $heads {
+  set flops [list $head]
+  while {[dict exists $successor [[lindex $flops end] getName]]} {
+    lappend flops [dict get $successor [[lindex $flops end] getName]]
+  }
+  set input_net [[$head findITerm SI] getNet]
+  set tail_loads {}
+  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+      lappend tail_loads $iterm
+    }
+  }
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {leaf members} $leaves {
+    set total 0.0
+    foreach inst $members {
+      set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]}]
+    }
+    lappend ranked [list [expr {$total / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    set points [lmap inst [lindex $entry 1] { concat [center $inst] [list $inst] }]
+    foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+      lappend ordered [lindex $point 2]
+    }
+  }
+  # A chain must not end on a synchronizer's first stage, so such a flop trades places with its predecessor.
+  if {[string match *sync.stage1_q* [[lindex $ordered end] getName]]} {
+    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+  if {[string match *sync.stage1_q* [[lindex $ordered end] getName]]} {
+    error "scan chain ends on synchronizer [[lindex $ordered end] getName]"
+  }
+  set previous $input_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  foreach iterm $tail_loads {
+    $iterm disconnect
+    $iterm connect $previous
+    [$iterm getInst] setLocation {*}[center [lindex $ordered end]]
+  }
+}
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/mgu_flow.sdc
 set_propagated_clock [all_clocks]
-# The SRAM needs 50 ps of hold at its pins, and the router adds wire that the estimate does not see, so its pins
-# get 30 ps of hold uncertainty in the flow instead of 8.
-set_clock_uncertainty -hold 30 [get_pins {u_level_buffers.u_bank_*.u_ram/clk}]
 estimate_parasitics -placement
 report_worst_slack -max > $out/timing.rpt
 report_tns >> $out/timing.rpt
@@ -458,7 +643,9 @@ puts [exec cat $out/timing.rpt]
 
 # REPAIR AT SS AND FF
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+# The placement estimate was within 4 ps of the extracted hold slack on 99% of the endpoints of run route-06, and
+# within 10 ps on all of them, with the 8 ps of uncertainty on top.
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

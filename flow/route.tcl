@@ -3,7 +3,6 @@ read_db build/cts/mgu.odb
 set ::clock_tree_built 1
 read_sdc constraints/mgu_flow.sdc
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -hold 30 [get_pins {u_level_buffers.u_bank_*.u_ram/clk}]
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set out build/route
@@ -26,8 +25,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Hold keeps 20 ps at global route, because detailed routing took about 12 ps from a repaired path (run route-02).
-repair_timing -hold -hold_margin 20
+# Hold keeps the margin of the clock tree stage, so that only what global routing took is repaired here. A higher
+# margin rebuffers every shift path between the two, about 3,500 in run route-06.
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
