@@ -118,3 +118,13 @@ run that decided something is in this folder under the run's name.
      - not run
      - not placed
      - ``size-01.rst``
+   * - route-07
+     - 7bf4bf2, ``make signoff`` from a clean clone, stopped
+     - global route (stopped in detailed routing)
+     - +3.16
+     - 0
+     - +18.46 (FF)
+     - 0 (global route)
+     - not run
+     - 14,493 (60%) after the tree
+     - ``route-07.rst``
