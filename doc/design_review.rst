@@ -6,7 +6,8 @@ case, a severity, the fix (or the reason for none) and the test or run that
 covers it. Findings R1 to R12 came from the review of the plan. Findings S1 to
 S5 came up while the specification was written, and were reviewed the same
 way. Findings T1 and T2 came from a second review of the plan, which worked
-its cases against the specification and the RTL as built.
+its cases against the specification and the RTL as built. Findings L1 to L6
+came from a review of the routed block of run ``route-06``.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,71 @@ its cases against the specification and the RTL as built.
      - bench ``test=stalled_sink`` (sink held for 3,000 clocks at level 4,
        at level 5 and inside level 1, REGIONS and BUSY polled throughout,
        core reset right after REGIONS counts)
+   * - L1
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn`` and the APB pins lay 66.8 to
+       74.9 um east of the south-west corner, beyond the south SRAM pair,
+       while the statement of work puts them at the corner where the GPU
+       clock spine ends. The floorplan check accepted any point in the west
+       half of the south edge.
+     - serious
+     - The south SRAM row starts a corner column of 10.8 um east of the core
+       edge, and the pins take every other free M5 track from the core edge,
+       ``clk`` first (1.116 to 9.756 um in run ``route-08``). The floorplan
+       check holds them within 12 um of the corner with ``clk`` nearest it,
+       and fails on all 85 pins of route-06. The trunk grows from 102 to
+       167 um, and the specification derives its insertion budget.
+     - ``make check-final`` (floorplan check), ``tests/flow/clock_report.tcl``
+       (insertion 337.4 ps, skew 59.4 ps at SS in run ``route-08``)
+   * - L2
+     - The tree stage of route-06 left 7,932 hold buffers (its log said
+       6,999) and global routing 3,530 more, about 12% of the cells, with one
+       hold margin for every endpoint: 4,018 on scan shift paths between
+       flops on different clock leaves, 2,904 on SRAM pins behind an extra
+       30 ps of hold uncertainty, 495 functional, 483 at input ports.
+     - moderate
+     - Chains are stitched again after the tree by clock leaf, leaves in
+       falling arrival. Routing moved 99% of hold-critical slacks by at most
+       4 ps and always gave the SRAM pins slack, so the margins are 10 ps at
+       the tree and at global route, and the SRAM pins keep the constraints'
+       uncertainty. Run ``route-08``: 3,571 hold buffers in the
+       database (11,462 in route-06), hold +3.1 ps at FF (+10.4 in route-06).
+     - run ``route-08`` (sign-off slack, ``make scan-shift``)
+   * - L3
+     - Skew rose from 57.4 ps (route-05) to 72.3 ps (route-06) with the same
+       tree scripts. The tree builder put one more delay buffer of about
+       17 ps on the ungated tree, and a regrouping of the clock gates made
+       decode stage 2 the earliest sink.
+     - moderate
+     - After the tree, each clock gate and each leaf buffer driving only
+       registers moves to a nearby net of the ungated tree whose arrival
+       brings its registers nearest the mean (estimated 72.3 to 62.8 ps on
+       route-06's placement). Run ``route-08``: skew 59.4 ps.
+     - ``tests/flow/clock_report.tcl``
+   * - L4
+     - Mutants 22 (far-path flush at an exponent of exactly 1), 97 (lane B's
+       stage valid stuck at 1) and 109 (lane A's half tag reset lost)
+       survived on an argument, not a test.
+     - minor
+     - Checkers bound into the RTL (clock-gate enables against valid data,
+       control registers at reset values) and adder vectors at exponents 0
+       to 2 see all three on patched RTL. The sign-off mutant check cannot
+       run them, because its bench may not name RTL internals, so it still
+       counts them as survivors.
+     - ``make bench-checks``, ``make unit-lane`` (both in CI)
+   * - L5
+     - CI took 1,661 to 1,740 s on a clean clone, over the 20-minute aim, and
+       did not install Icarus Verilog, which the four-state run needs.
+     - minor
+     - CI stops the flow after global placement and runs the early sign-off
+       check on that database. ``.ci/run`` installs Icarus Verilog when it
+       is missing.
+     - ``.ci/run`` (a clean clone of c2f935c with an empty HOME passed in 1,551 s beside two flow runs)
+   * - L6
+     - The locked ``cells`` setting of 102,000 is a ceiling at twice the
+       estimate, not the plan, and the specification gave no derivation of
+       the lanes' and renormalization's excess over it.
+     - minor
+     - The specification's planned size carries the per-unit table and the
+       operators behind the difference, counted in run ``size-01``. The
+       pending row says so.
+     - run ``size-01``

@@ -1,46 +1,217 @@
 MGU integration notes
 =====================
 
-The MGU is a hard macro of one copy engine. These notes list what the copy
-engine and the chip must provide around it. Port timing and behaviour are in
-the MGU interface note.
+The MGU is a hard macro of one copy engine, 199.152 x 124.470 um, with its
+signal pins on M4 and M5 at the die edge, its supply pins on M9 and a cover
+on every layer from M1 to M8. These notes give what the copy engine and the
+chip need around it. Port timing and behaviour are in the MGU interface note.
+Every figure below comes from run ``route-08`` (commit ``d244843``),
+whose views ``make views`` writes to ``build/handoff``.
 
-Clocks and resets
------------------
+Pins
+----
 
-* ``clk`` (943 ps) and ``pclk`` (5 ns) are asynchronous to each other. Both
-  enter at the south-west corner, where the GPU clock spine ends.
+Coordinates are pin centres in um from the die's south-west corner, read
+from the hand-off abstract. Pins on the south and north edges are given by
+x (their centres lie 0.042 um inside the edge), those on the west and east
+edges by y. The APB, source and result buses run in bit order at a pitch
+of 0.096 um, except where a pin skips a track under a supply strap. The scan
+ports are not in bit order, so their range is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge and layer
+     - position
+   * - clock
+     - ``clk``
+     - south, M5
+     - x 1.116
+   * - clock
+     - ``pclk``
+     - south, M5
+     - x 1.692
+   * - reset
+     - ``rst_n``
+     - south, M5
+     - x 1.212
+   * - reset
+     - ``presetn``
+     - south, M5
+     - x 1.788
+   * - APB
+     - ``apb_paddr[11:0]``
+     - south, M5
+     - x 1.884 (apb_paddr[0]) to 2.940 (apb_paddr[11])
+   * - APB
+     - ``apb_penable``
+     - south, M5
+     - x 3.036
+   * - APB
+     - ``apb_prdata[31:0]``
+     - south, M5
+     - x 3.132 (apb_prdata[0]) to 6.108 (apb_prdata[31])
+   * - APB
+     - ``apb_pready``
+     - south, M5
+     - x 6.204
+   * - APB
+     - ``apb_psel``
+     - south, M5
+     - x 6.300
+   * - APB
+     - ``apb_pslverr``
+     - south, M5
+     - x 6.396
+   * - APB
+     - ``apb_pwdata[31:0]``
+     - south, M5
+     - x 6.492 (apb_pwdata[0]) to 9.660 (apb_pwdata[31])
+   * - APB
+     - ``apb_pwrite``
+     - south, M5
+     - x 9.756
+   * - source stream
+     - ``src_data[63:0]``
+     - west, M4
+     - y 67.356 (src_data[0]) to 73.404 (src_data[63])
+   * - source stream
+     - ``src_last``
+     - west, M4
+     - y 73.500
+   * - source stream
+     - ``src_ready``
+     - west, M4
+     - y 73.596
+   * - source stream
+     - ``src_valid``
+     - west, M4
+     - y 73.692
+   * - result stream
+     - ``res_data[63:0]``
+     - east, M4
+     - y 65.052 (res_data[0]) to 71.100 (res_data[63])
+   * - result stream
+     - ``res_last``
+     - east, M4
+     - y 71.196
+   * - result stream
+     - ``res_level[2:0]``
+     - east, M4
+     - y 71.292 (res_level[0]) to 71.484 (res_level[2])
+   * - result stream
+     - ``res_ready``
+     - east, M4
+     - y 71.580
+   * - result stream
+     - ``res_valid``
+     - east, M4
+     - y 71.676
+   * - scan
+     - ``scan_en``
+     - north, M5
+     - x 98.748
+   * - scan
+     - ``scan_out[16:0]``
+     - north, M5
+     - x 98.844 (scan_out[6]) to 100.380 (scan_out[5])
+   * - scan
+     - ``scan_in[16:0]``
+     - north, M5
+     - x 196.860 (scan_in[9]) to 198.396 (scan_in[0])
+
+Clocks
+------
+
+``clk`` (943 ps) and ``pclk`` (5 ns) are asynchronous to each other. Both
+enter at the south-west corner, where the GPU clock spine ends, ``clk``
+nearest the corner. The clock insertion below runs from the pin to the
+register clock pins, with the parasitics of the final extraction and the
+pin driven as by a BUFx2 (``tests/flow/clock_report.tcl`` with each
+corner's libraries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - latest
+   * - SS (0.63 V, 100 C)
+     - 278.0 ps
+     - 337.4 ps
+   * - TT
+     - 223.2 ps
+     - 277.8 ps
+   * - FF
+     - 194.0 ps
+     - 249.0 ps
+
+The neighbouring copy-engine blocks balance against these arrivals. The Liberty
+views carry the same insertion as min and max clock-tree paths, and the chip
+must time the macro with propagated clocks, because with an ideal clock
+OpenSTA takes that insertion out of every arc.
+
+Resets
+------
+
+* Both resets are asynchronous and active low, and each must be held low
+  for at least 10 ns.
 * The copy engine's ends of the source and result streams must be reset by
   the same ``rst_n``. A core reset discards the region in progress and every
   queued result, so a stream end that kept running would lose its framing.
-* Each reset must be held low for at least 10 ns. ``presetn`` alone leaves a
-  region running.
 * After ``rst_n`` every register is 0, so software writes the weights and
-  then CTRL with ENABLE set before the source can send.
+  then CTRL with ENABLE set before the source can send. ``presetn`` alone
+  leaves a region running.
 
 Port budgets
 ------------
 
-Inputs of the source stream and ``res_ready`` are budgeted at 377 ps after the
-clock at the registers, and outputs of the result stream and ``src_ready`` at
-424 ps before it, both counted from the mean clock arrival at the registers.
-APB ports have 2.5 ns each way on ``pclk``. Every port has a register next to
-its pin, so the copy engine sees flip-flop outputs and drives flip-flop
+Inputs of the source stream and ``res_ready`` are budgeted at 377 ps after
+the clock at the registers, and outputs of the result stream and
+``src_ready`` at 424 ps before it, both counted from the mean clock arrival
+at the registers. APB ports have 2.5 ns each way on ``pclk``. Every port has
+a register next to its pin, so the copy engine sees flip-flop outputs and
+drives flip-flop inputs.
+
+The Liberty views are written without the block's 5% derates. Their
+clock-to-output arcs are recovered by a 5% cell derate on the macro at the
+chip, but setup and hold at the inputs then read about 22 ps better than the
+block's own timing at SS (``src_data[0]``: setup slack 324.0 ps by the view
+against 301.7 ps in the block, hold slack 82.5 ps against 61.6 ps, both
+without the driving cell). The chip should keep that margin at the macro's
 inputs.
 
 Power
 -----
 
-* Supply pins are the M9 straps of VDD and VSS. Static drop within the macro
-  is held to 3% of each rail, with 3 mW for each SRAM. The chip's own drop
-  adds to this, so the budget between the levels must be shared out.
+* Supply pins are the M9 straps of VDD and VSS (VDD 9 straps from x 5.48 to 178.28 um, VSS 10 straps from x 3.08 to 197.48 um, 21.6 um apart, 1.6 um wide, over the full height).
+* Static drop within the macro is held to 3% of each rail, and run
+  ``route-08`` reads 1.86% at 69.9 mW. The chip's own drop comes on
+  top, so the chip keeps the rest of its budget for the grid above M9.
+* 69.9 mW is the total at TT in the ``func`` mode, with activity from a
+  gate-level run of the bench's sustained workload (``test=workload``,
+  regions back to back with the sink always ready). The SRAMs take
+  47.9 mW of it.
 * M8 and M9 are used by the macro's grid. Routing above the macro must keep
   to the chip's layers above M9.
 
 Test
 ----
 
-Full scan with 17 chains: 16 on ``clk`` and one on ``pclk`` (``scan_in[16]``,
-``scan_out[16]``). Every chain inverts its data at each stage. Shift runs both
-clocks at 10 ns with ``scan_en`` high. The reset synchronizers are not
-scanned, so ``rst_n`` and ``presetn`` must be high during shift.
+Full scan with 17 chains: 16 on ``clk`` (``scan_in[15:0]``,
+``scan_out[15:0]``) and one on ``pclk`` (``scan_in[16]``, ``scan_out[16]``),
+8,033 scan flops in all. Every chain inverts its data at each stage.
+Shift runs both clocks at 10 ns with ``scan_en`` high. The reset
+synchronizers are not scanned, so ``rst_n`` and ``presetn`` must be high
+during shift.
+
+Estimates
+---------
+
+* The SRAM has only a typical Liberty view, so every path through it rests
+  on that view behind a 10% derate, and its power on the same view.
+* The SPEF of the FF corner is the SS extraction, since the platform's
+  extraction rules hold one RC corner.
+* The SRAM has no layout in the platform, so it is an empty cell in the GDS.

@@ -128,3 +128,13 @@ run that decided something is in this folder under the run's name.
      - not run
      - 14,493 (60%) after the tree
      - ``route-07.rst``
+   * - route-08
+     - d244843, one ``make signoff`` from a clean clone (release 1.0)
+     - GDS, hand-off views, full sign-off: SIGNOFF PASS
+     - +5.95
+     - 0
+     - +3.1 (FF), +19.3 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,176 (59%) after the tree
+     - ``route-08.rst``
