@@ -226,7 +226,7 @@ came from a review of the routed block of run ``route-06``.
      - CI stops the flow after global placement and runs the early sign-off
        check on that database. ``.ci/run`` installs Icarus Verilog when it
        is missing.
-     - ``.ci/run`` (a clean clone of c2f935c with an empty HOME passed in 1,551 s beside two flow runs)
+     - ``.ci/run`` (a clean clone of a665308 with an empty HOME passed in 1,395 s, still over the aim: global placement takes 18 minutes)
    * - L6
      - The locked ``cells`` setting of 102,000 is a ceiling at twice the
        estimate, not the plan, and the specification gave no derivation of

@@ -92,9 +92,9 @@ Open:
 * Hold at FF is met by 3.1 ps, and the clock-pin slew at TT stands at
   56.0 ps against 60 ps (route-08); route-06 had 10.4 ps and 44.8 ps with
   three times the hold buffers.
-* CI: a clean clone of c2f935c with an empty HOME passed in 1,551 s while
-  two full flow runs shared the machine, over the 20-minute aim; it was not
-  timed on an idle machine.
+* CI takes about 23 minutes, over the 20-minute aim: a clean clone of
+  a665308 with an empty HOME passed in 1,395 s, of which timing-driven
+  global placement took 18 minutes beside the sign-off checks.
 * `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
   elaboration for any value but 2.
 * The planned size is the measured netlist (85,918 cells against about
@@ -160,7 +160,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 `make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,coverage,mutants`,
 the four-state run, the bench with bound checkers and the lane unit tests
 while the flow runs through global placement with the scan chains stitched,
-then `signoff run --early` on that database and the floorplan check. A clean clone of commit c2f935c with an empty HOME passed in 1,551 s while two full flow runs at 8 threads shared the 15 cores, over the 20-minute aim.
+then `signoff run --early` on that database and the floorplan check. A clean clone of commit a665308 with an empty HOME passed in 1,395 s, over the 20-minute aim; timing-driven global placement took 18 of those minutes, and a sign-off run at 4 threads shared the machine for the first 13.
 `build/` may be a link to a folder outside the repository.
 
 ## Layout of the repository
