@@ -1,5 +1,5 @@
 route-07: clock and APB pins at the south-west corner, stopped in routing
-========================================================================
+=========================================================================
 
 Commit 7bf4bf2 was cloned into an empty folder with an empty build folder,
 and ``make signoff`` at 8 threads built it through global routing. It moves
