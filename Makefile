@@ -26,7 +26,7 @@ export LIB_FF
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan datapath global place check early fourstate scan-shift ci FORCE
+.PHONY: all synth floorplan scan datapath spares global place check early fourstate scan-shift ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -37,7 +37,8 @@ INPUTS_synth := design.json $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan := $(BUILD)/synth/mgu.v flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
 INPUTS_scan := $(BUILD)/floorplan/mgu.odb flow/setup.tcl flow/scan.tcl
 INPUTS_datapath := $(BUILD)/scan/mgu.odb flow/setup.tcl flow/datapath.tcl
-INPUTS_global := $(BUILD)/datapath/mgu.odb flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(CONSTRAINTS)
+INPUTS_spares := $(BUILD)/datapath/mgu.odb flow/setup.tcl flow/spares.tcl
+INPUTS_global := $(BUILD)/spares/mgu.odb flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(CONSTRAINTS)
 INPUTS_place := $(BUILD)/global/mgu.odb flow/setup.tcl flow/place.tcl $(CONSTRAINTS)
 
 $(BUILD)/stamps/%.sum: FORCE
@@ -48,7 +49,8 @@ $(BUILD)/stamps/%.sum: FORCE
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/mgu.v
 $(BUILD)/stamps/scan.sum: $(BUILD)/floorplan/mgu.odb
 $(BUILD)/stamps/datapath.sum: $(BUILD)/scan/mgu.odb
-$(BUILD)/stamps/global.sum: $(BUILD)/datapath/mgu.odb
+$(BUILD)/stamps/spares.sum: $(BUILD)/datapath/mgu.odb
+$(BUILD)/stamps/global.sum: $(BUILD)/spares/mgu.odb
 $(BUILD)/stamps/place.sum: $(BUILD)/global/mgu.odb
 
 # STAGES
@@ -68,6 +70,10 @@ $(BUILD)/datapath/mgu.odb: $(BUILD)/stamps/datapath.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/datapath/datapath.log flow/datapath.tcl
 
+$(BUILD)/spares/mgu.odb: $(BUILD)/stamps/spares.sum
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(BUILD)/spares/spares.log flow/spares.tcl
+
 $(BUILD)/global/mgu.odb: $(BUILD)/stamps/global.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(BUILD)/global/global.log flow/global_place.tcl
@@ -80,6 +86,7 @@ synth: $(BUILD)/synth/mgu.v
 floorplan: $(BUILD)/floorplan/mgu.odb
 scan: $(BUILD)/scan/mgu.odb
 datapath: $(BUILD)/datapath/mgu.odb
+spares: $(BUILD)/spares/mgu.odb
 global: $(BUILD)/global/mgu.odb
 place: $(BUILD)/place/mgu.odb
 
@@ -148,12 +155,13 @@ finish: $(FINAL)/mgu_ss.spef
 views: $(HANDOFF)/MANIFEST
 	@python3 flow/handoff.py verify
 
-.PHONY: cts route eco finish views check-cts check-final signoff
+.PHONY: cts route eco finish views check-cts check-final check-spares-fault signoff
 
 # CHECKS
 # CI stops the flow after global placement, with the scan chains stitched.
 check: $(BUILD)/global/mgu.odb
 	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/global/mgu.odb $(OPENROAD) tests/flow/check_spares.tcl
 
 early: $(BUILD)/global/mgu.odb
 	$(SIGNOFF) --early $(BUILD)/global/mgu.odb
@@ -203,9 +211,65 @@ ci:
 check-cts: $(BUILD)/cts/mgu.odb
 	CHECK_DB=$(BUILD)/cts/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
 
+# The spare-cell check must fail on a copy of the final database with one island taken out.
+check-spares-fault: $(FINAL)/mgu.odb
+	@mkdir -p $(BUILD)/spares_fault
+	CHECK_DB=$(FINAL)/mgu.odb FAULT_DB=$(BUILD)/spares_fault/mgu.odb $(OPENROAD) tests/flow/remove_island.tcl
+	if CHECK_DB=$(BUILD)/spares_fault/mgu.odb $(OPENROAD) tests/flow/check_spares.tcl > $(BUILD)/spares_fault/check.log; then \
+	  echo "the spare-cell check passed a database with an island missing"; exit 1; \
+	fi
+	@grep '^FAIL\|^SPARES' $(BUILD)/spares_fault/check.log
+
 check-final: $(FINAL)/mgu.odb
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
+	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_spares.tcl
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
+
+# BASE LAYERS
+# A metal-only ECO leaves every layer below the routing as it was. Both databases must be named, so the check never
+# passes on a default.
+BASE_DB ?=
+NEW_DB ?=
+BASE_CHECK := $(BUILD)/compare_base
+.PHONY: compare-base compare-base-faults
+
+compare-base:
+	@[ -n "$(BASE_DB)" ] && [ -n "$(NEW_DB)" ] || { echo "compare-base needs BASE_DB and NEW_DB"; exit 1; }
+	BASE_DB=$(BASE_DB) NEW_DB=$(NEW_DB) $(OPENROAD) tests/flow/compare_base.tcl
+
+# Each faulty copy must end in BASE CHANGED with its own kind of difference, and both clean copies in BASE SAME.
+compare-base-faults:
+	@[ -n "$(BASE_DB)" ] || { echo "compare-base-faults needs BASE_DB"; exit 1; }
+	@mkdir -p $(BASE_CHECK)
+	FAULT_DB=$(BASE_DB) FAULT_DIR=$(BASE_CHECK) $(OPENROAD) -log $(BASE_CHECK)/faults.log \
+	  tests/flow/compare_base_faults.tcl > /dev/null || { tail -20 $(BASE_CHECK)/faults.log; exit 1; }
+	@status=0; \
+	for case in self:$(BASE_DB) same:$(BASE_CHECK)/same.odb; do \
+	  name=$${case%%:*}; \
+	  log=$(BASE_CHECK)/$$name.log; \
+	  BASE_DB=$(BASE_DB) NEW_DB=$${case#*:} $(OPENROAD) tests/flow/compare_base.tcl > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ] && [ "$$(tail -1 $$log)" = "BASE SAME" ]; then \
+	    echo "$$name: $$(tail -2 $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "$$name: expected BASE SAME, got exit $$result ($$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	for case in moved:moved flipped:orientation resized:master flavor:master unfilled:instance.removed; do \
+	  name=$${case%%:*}; \
+	  kind=$${case#*:}; \
+	  log=$(BASE_CHECK)/$$name.log; \
+	  BASE_DB=$(BASE_DB) NEW_DB=$(BASE_CHECK)/$$name.odb $(OPENROAD) tests/flow/compare_base.tcl > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 1 ] && tail -1 $$log | grep -q '^BASE CHANGED' && grep -q "^  $$kind  *1$$" $$log; then \
+	    echo "$$name: caught, $$(tail -2 $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "$$name: not caught as $$kind, exit $$result ($$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Every check runs, and the target fails when any of them failed. The sign-off figures go to runs/signoff.csv, which
 # is committed with the run record, so that a later run shows any figure that moved. The views are packaged again

@@ -78,16 +78,17 @@ repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2
 unset_case_analysis [get_ports scan_en]
+# The spare cells are locked already and stay so.
+set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # CHANGED NETS

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/datapath/mgu.odb
+read_db build/spares/mgu.odb
 read_sdc constraints/mgu_flow.sdc
 set_dont_use $dont_use
 source $platform/setRC.tcl

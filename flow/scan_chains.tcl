@@ -109,9 +109,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $report
 
-# Tie cells left without a load are removed.
+# Tie cells left without a load are removed. The spare high tie cells keep their open outputs.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
   if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
     odb::dbInst_destroy $inst

@@ -254,7 +254,9 @@ proc loads_through_buffers {net} {
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master] && ![regexp {^u_(clk_reset|result_reset|pclk_reset|core_reset_pclk)_sync\.} [$inst getName]]} {
     fail "flip-flop [$inst getName] is not a scan flop"
