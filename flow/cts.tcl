@@ -569,7 +569,7 @@ set successor {}
 set heads {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL"} continue
+  if {$si eq "NULL" || [$inst isDoNotTouch]} continue
   set driver [[$si getNet] getFirstOutput]
   if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
     dict set successor [[$driver getInst] getName] $inst
@@ -642,7 +642,11 @@ report_worst_slack -min >> $out/timing.rpt
 puts [exec cat $out/timing.rpt]
 
 # REPAIR AT SS AND FF
+# Setup is repaired in the functional mode, with scan_en at 0, because scan shift runs at 10 ns. With scan_en free,
+# its buffer tree to some 8,000 SE pins took the repair's effort in run route-09 and left functional paths short.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 # The placement estimate was within 4 ps of the extracted hold slack on 99% of the endpoints of run route-06, and
 # within 10 ps on all of them, with the 8 ps of uncertainty on top.
 repair_timing -hold -hold_margin 10

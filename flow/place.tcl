@@ -15,7 +15,11 @@ buffer_ports -inputs -outputs
 # REPAIR AT SS WITH IDEAL CLOCKS
 estimate_parasitics -placement
 repair_design
+# Setup is repaired in the functional mode, with scan_en at 0, because scan shift runs at 10 ns. With scan_en free,
+# its buffer tree to some 8,000 SE pins took the repair's effort in run route-09 and left functional paths short.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

@@ -24,7 +24,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
 estimate_parasitics -global_routing
+# Setup is repaired in the functional mode, with scan_en at 0, because scan shift runs at 10 ns. With scan_en free,
+# its buffer tree to some 8,000 SE pins took the repair's effort in run route-09 and left functional paths short.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 # Hold keeps the margin of the clock tree stage, so that only what global routing took is repaired here. A higher
 # margin rebuffers every shift path between the two, about 3,500 in run route-06.
 repair_timing -hold -hold_margin 10
