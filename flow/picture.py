@@ -44,7 +44,7 @@ with open(tsv_path) as handle:
         if kind == "macro":
             group = "macro"
         if kind == "fixed":
-            group = "fixed"
+            group = "spare" if name.startswith("spare_") else "fixed"
         top.shapes(layer_for(group)).insert(box)
 
 # DRAW
@@ -53,7 +53,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 colours = dict(units)
-colours.update({"macro": 0x404040, "fixed": 0x000000, "other": 0xc8c8c8, "die": 0x000000, "core": 0x808080})
+colours.update({"macro": 0x404040, "fixed": 0x000000, "spare": 0x7fff00, "other": 0xc8c8c8, "die": 0x000000, "core": 0x808080})
 view.add_missing_layers()
 names = {layout.get_info(layer).layer: name for name, layer in layers.items()}
 iterator = view.begin_layers()

@@ -154,7 +154,7 @@ dict for {side boxes} $sram_rows {
   for {set index 1} {$index < [llength $boxes]} {incr index} {
     set west [lindex $boxes [expr {$index - 1}] 2]
     set east [lindex $boxes $index 0]
-    if {$east - $west > 0} {
+    if {$east - $west > $dbu} {
       lappend channels [list $west $y0 $east $y1]
     }
   }
