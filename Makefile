@@ -25,6 +25,7 @@ export LIB_FF
 
 CONSTRAINTS := constraints/mgu_common.sdc constraints/mgu_flow.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan scan datapath spares global place check early fourstate scan-shift ci FORCE
 all: place
@@ -96,13 +97,15 @@ INPUTS_route := $(BUILD)/cts/mgu.odb flow/corners.tcl flow/route.tcl $(CONSTRAIN
 INPUTS_eco := $(BUILD)/route/mgu.odb $(BUILD)/route/mgu.spef flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)
 INPUTS_finish := $(BUILD)/final/mgu.odb flow/corners.tcl flow/finish.tcl flow/stream.py constraints/mgu_func.sdc
 INPUTS_views := $(BUILD)/final/mgu.odb $(BUILD)/final/mgu_ss.spef $(BUILD)/final/mgu_ff.spef flow/corners.tcl \
-  flow/views.tcl flow/modes.tcl constraints/mgu_common.sdc constraints/mgu_func.sdc constraints/mgu_shift.sdc \
-  /opt/signoff/sdc.tcl
+  flow/views.tcl flow/views_derate.tcl flow/port_timing.tcl flow/modes.tcl constraints/mgu_common.sdc \
+  constraints/mgu_func.sdc constraints/mgu_shift.sdc /opt/signoff/sdc.tcl
 FINAL := $(BUILD)/final
 HANDOFF := $(BUILD)/handoff
 # The sign-off report joins the hand-off once it exists, so its content is an input of the packaging.
 INPUTS_handoff := $(BUILD)/stamps/views.sum $(FINAL)/mgu.gds $(FINAL)/mgu.lef $(FINAL)/mgu_ss.lib $(FINAL)/mgu_ff.lib \
-  flow/handoff.py flow/check_sdc.tcl flow/check_lef.tcl flow/datapath.tcl $(wildcard $(BUILD)/signoff/full/report.json)
+  $(FINAL)/mgu_ss_block.tsv $(FINAL)/mgu_ff_block.tsv $(FINAL)/mgu_func_ports.sdc flow/handoff.py flow/check_sdc.tcl \
+  flow/check_lef.tcl flow/check_views.tcl flow/port_timing.tcl flow/datapath.tcl \
+  $(wildcard $(BUILD)/signoff/full/report.json)
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place/mgu.odb
 $(BUILD)/stamps/route.sum: $(BUILD)/cts/mgu.odb
@@ -127,25 +130,43 @@ $(FINAL)/mgu_ss.spef: $(BUILD)/stamps/finish.sum
 	$(OPENROAD) -log $(FINAL)/finish.log flow/finish.tcl
 	klayout -b -r flow/stream.py > $(FINAL)/stream.log 2>&1 || { tail $(FINAL)/stream.log; exit 1; }
 
+# The mode constraints come first, because the timing views are written and measured against the functional one.
+# A derated view that cannot be written removes the abstract, so that the next run starts again.
 $(FINAL)/mgu.lef: $(BUILD)/stamps/views.sum
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=ff $(OPENROAD) -log $(FINAL)/views_ff.log flow/views.tcl
-	VIEW_CORNER=ss $(OPENROAD) -log $(FINAL)/views_ss.log flow/views.tcl
 	VIEW_MODE=func $(OPENROAD) -log $(FINAL)/modes_func.log flow/modes.tcl
 	VIEW_MODE=shift $(OPENROAD) -log $(FINAL)/modes_shift.log flow/modes.tcl
+	VIEW_CORNER=ff $(OPENROAD) -log $(FINAL)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss $(OPENROAD) -log $(FINAL)/views_ss.log flow/views.tcl
+	for corner in ff ss; do \
+	  log=$(FINAL)/views_derate_$$corner.log; \
+	  VIEW_CORNER=$$corner $(STA) flow/views_derate.tcl > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
+	  tail -4 $$log; \
+	done
 
-# MANIFEST is written last, once every view is in place and the constraints and the abstract have been read back.
+# MANIFEST is written last, once every view is in place and the constraints, the abstract and the timing views have
+# been read back. The timing views must give no port more slack than the block has at the same corner.
 $(HANDOFF)/MANIFEST: $(BUILD)/stamps/handoff.sum
 	rm -f $@
 	python3 flow/handoff.py package
 	for mode in func shift; do \
 	  log=$(FINAL)/check_$$mode.log; \
-	  VIEW_MODE=$$mode sta -no_init -no_splash -threads $(THREADS) -exit flow/check_sdc.tcl > $$log 2>&1 \
+	  VIEW_MODE=$$mode $(STA) flow/check_sdc.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	  tail -1 $$log; \
 	done
 	$(OPENROAD) -log $(FINAL)/check_lef.log flow/check_lef.tcl > /dev/null || { tail -20 $(FINAL)/check_lef.log; exit 1; }
 	@tail -1 $(FINAL)/check_lef.log
+	status=0; \
+	for corner in ff ss; do \
+	  log=$(FINAL)/check_views_$$corner.log; \
+	  report=$(FINAL)/check_views_$$corner.rpt; \
+	  rm -f $$report; \
+	  VIEW_CORNER=$$corner $(STA) flow/check_views.tcl > $$log 2>&1 || { tail -20 $$log; status=1; continue; }; \
+	  tail -1 $$report; \
+	  tail -1 $$report | grep -q '^VIEWS PASS' || { grep -m 10 FAIL $$report; status=1; }; \
+	done; \
+	exit $$status
 	python3 flow/handoff.py manifest
 
 cts: $(BUILD)/cts/mgu.odb

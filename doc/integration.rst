@@ -175,13 +175,44 @@ at the registers. APB ports have 2.5 ns each way on ``pclk``. Every port has
 a register next to its pin, so the copy engine sees flip-flop outputs and
 drives flip-flop inputs.
 
-The Liberty views are written without the block's 5% derates. Their
-clock-to-output arcs are recovered by a 5% cell derate on the macro at the
-chip, but setup and hold at the inputs then read about 22 ps better than the
-block's own timing at SS (``src_data[0]``: setup slack 324.0 ps by the view
-against 301.7 ps in the block, hold slack 82.5 ps against 61.6 ps, both
-without the driving cell). The chip should keep that margin at the macro's
-inputs.
+Timing views
+------------
+
+The Liberty views ``mgu_ss.lib`` and ``mgu_ff.lib`` carry the block's
+derates (5% on cells and wires, 10% on the SRAM), so the chip must not
+derate the macro's arcs again.
+
+Each view starts from the nominal model that ``write_timing_model`` writes
+in a session of its own corner. Every setup and hold value, and every point
+of the clock-to-output tables, is then moved by the difference between the
+slack that the nominal model gives and the block's own slack with its
+derates, both timed with the hand-off constraints, a BUFx2 driving each input
+and each load of the tables. We measure this difference rather than scale the
+model by 5%, because the nominal model also leaves out the slew of the input
+drivers and the resistance of the output wires, and it counts clock latency
+into the reset inputs, whose bound ignores it. Each output also gets a second
+clock-to-output arc for its shortest path, since the single arc of
+``write_timing_model`` gave the chip up to 166 ps of hold slack at the
+outputs that the block does not have.
+
+* The second clock-to-output arc carries an SDF condition of the functional
+  mode (``scan_en`` low), because OpenSTA merges arcs that differ in their
+  tables only. The whole model holds in the functional mode.
+* The model takes no input slew, so every arc is exact for a BUFx2 driving
+  each input, ``clk`` and ``pclk`` included. With ideal edges at the pins the
+  shortest clock-to-output delays read up to 2.7 ps long at SS, and the other
+  checks err on the safe side.
+* The setup arcs of ``rst_n`` and ``presetn`` hold the delay to the reset
+  synchronizers without clock latency. The chip must bound those wires as
+  the block does, by a maximum delay of one core period that ignores clock
+  latency.
+* The insertion delays of ``clk`` and ``pclk`` stay nominal. They serve the
+  chip's clock balancing and do not enter timing with propagated clocks.
+* ``make views`` times every port in the block and around the view at both
+  corners, with the port delays counted from the clock pins, and fails when
+  the view gives any port more than 1 ps of slack beyond the block's. The
+  largest excess is 0.24 ps at SS and 0.23 ps at FF (``scan_out[11]``,
+  shortest clock-to-output at 10 fF, which falls between two table loads).
 
 Power
 -----

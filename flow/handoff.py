@@ -74,15 +74,21 @@ Timing
 
 Each timing model was written in a session of its own corner, from the
 extracted design in the functional mode with the clock tree propagated.
-Inputs carry setup and hold to their clock, outputs the clock-to-output delay,
-and ``clk`` and ``pclk`` their insertion delay. ``scan_en`` has no arc,
-because the functional mode holds it at 0. The models were written without a
-driving cell on the ports, because the chip times its own drivers.
+Inputs carry setup and hold to their clock, and ``clk`` and ``pclk`` their
+nominal insertion delay. Each output carries two clock-to-output arcs, one
+for the longest path and one, with an SDF condition of the functional mode,
+for the shortest. ``scan_en`` has no arc, because the functional mode holds
+it at 0.
 
-OpenROAD leaves the derates of the constraints (5% on cells and wires) out of
-the models, so every arc is nominal. A derate at the chip covers the
-clock-to-output arcs but not the setup and hold values, which are about 20 ps
-optimistic at SS against the block's own timing.
+The arcs carry the block's derates (5% on cells and wires, 10% on the SRAM).
+Each one was moved so that it gives the block's own slack at its corner, with
+a BUFx2 driving every input, the port delays counted from the clock pins, and
+at each load of the output tables. The driver's own delay is not in the arcs,
+because the chip times its own drivers, and the chip must not derate the
+macro's arcs again. The setup arcs of ``rst_n`` and ``presetn`` hold their
+delay to the reset synchronizers without clock latency, so they match a
+maximum delay of one core period that ignores the clock latency, as in the
+block's own constraints.
 
 The platform's extraction rules hold a single RC corner, so mgu_ff.spef is the
 same extraction as mgu_ss.spef. The corners differ in their cell libraries

@@ -14,20 +14,45 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $final/mgu.odb
 read_spef $final/mgu_$corner.spef
 
-# CONSTRAINTS WITHOUT A DRIVING CELL
-# write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell is ignored while the
-# functional constraints are read.
-rename set_driving_cell set_driving_cell_ignored
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc constraints/mgu_func.sdc
-rename set_driving_cell {}
-rename set_driving_cell_ignored set_driving_cell
-set_propagated_clock [all_clocks]
-read_spef $final/mgu_$corner.spef
+# PORT CONSTRAINTS
+# The hand-off constraints count the port budgets from a register inside the macro, which the chip cannot name. Here
+# they are counted from the clock pins, as the chip counts them at the macro's pins.
+set handle [open $handoff/mgu_func.sdc]
+set constraints [read $handle]
+close $handle
+regsub -all {\-reference_pin \[get_pins \{[^\}]*\}\] } $constraints {} constraints
+if {[string match *-reference_pin* $constraints]} {
+  error "$handoff/mgu_func.sdc holds a reference pin in a form that is not taken out"
+}
+set handle [open $final/mgu_func_ports.sdc w]
+puts -nonewline $handle $constraints
+close $handle
 
-# TIMING MODEL
-write_timing_model -library_name mgu_$corner -cell_name mgu $final/mgu_$corner.lib
+# The driving cells are held back until the model is written, because write_timing_model would count the clock
+# port's driver into every arc.
+rename set_driving_cell set_driving_cell_held
+set drivers {}
+proc set_driving_cell {args} {
+  lappend ::drivers $args
+}
+read_sdc $final/mgu_func_ports.sdc
+rename set_driving_cell {}
+rename set_driving_cell_held set_driving_cell
+
+# NOMINAL MODEL
+# write_timing_model leaves the derates out. flow/views_derate.tcl moves its arcs by the slacks below.
+write_timing_model -library_name mgu_$corner -cell_name mgu $final/mgu_${corner}_nominal.lib
+
+# SLACKS AT THE PORTS
+# write_timing_model leaves the output nets without their parasitics, so they are read again.
+source flow/port_timing.tcl
+write_output_parasitics $final/mgu_$corner.spef $final/mgu_${corner}_outputs.spef
+read_spef $final/mgu_${corner}_outputs.spef
+foreach arguments $drivers {
+  set_driving_cell {*}$arguments
+}
+write_port_slacks $final/mgu_${corner}_block.tsv \
+  [port_slacks [model_loads $final/mgu_${corner}_nominal.lib] $final/mgu_${corner}_outputs.spef]
 
 if {$corner eq "ss"} {
   # ABSTRACT

@@ -128,9 +128,10 @@ Weaknesses known and not tested from the ports:
 * Timing paths through the SRAMs rest on their typical-only Liberty view
   behind a 10% derate, and the FF SPEF is the SS extraction (one RC corner
   in the platform's rules), so those figures are estimates.
-* The Liberty views leave out the block's 5% derates, so setup and hold at
-  the inputs read about 20 ps better than the block's own timing at SS (the
-  integration notes give the figures).
+* The Liberty views carry the block's derates, fitted to its own slack at
+  every port with a BUFx2 driving each input. With ideal edges at the pins
+  the shortest clock-to-output delays read up to 2.7 ps long at SS (the
+  integration notes give the method).
 
 ## Tools
 
