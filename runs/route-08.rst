@@ -177,3 +177,96 @@ Not run or not shown: rtl and equiv compare with scan_en = 0, and scan rests
 on the scan shift run; paths through the SRAMs rest on their typical-only
 view behind a 10% derate; the FF SPEF is the SS extraction; power leaves out
 glitches.
+
+Worst setup path at SS
+----------------------
+
+This section was added after the release from a later reading of the same
+database (``build/final/mgu.odb`` and its SS SPEF, functional constraints,
+propagated clocks, OpenROAD at 2 threads).
+
+The worst path (+5.95 ps, as in sign-off) is the sRGB encode of the blue
+channel in encode stage 1. It starts at ``u_renorm.u_scale_z.s2_product[17]``,
+exponent bit 2 of the z scaling product, which holds the filtered blue value
+in every format because the scale is exactly 1.0 outside SNORM regions. It
+ends at ``u_encode.s1_srgb_code[0][22]``, which is bit 6 of the blue code
+(synthesis packed the three 8-bit codes into one register). The netlist
+builds the 832-row threshold table as a sum of products: an AND4 decodes
+exponent bits 22:17 and two buffers spread it to 45 loads, the AND2 of
+fanout 8 adds bits 16:13 and selects one 16-row block, and the OR5, OR5,
+OR4 and OR5 chain forms the row's first-threshold flag, which is set in 250
+rows with no small cover. The compare of ``magnitude[8:0]`` with the
+threshold, the carry of the base code into bit 6 and the zero and 255
+select follow. Each stage was identified by evaluating the routed gates
+over all 16,384 index values against the RTL table.
+
+.. list-table:: Worst path by stage
+   :header-rows: 1
+
+   * - stage
+     - gates
+     - delay (ps)
+   * - clock to output
+     - SDFHx1
+     - 69.06
+   * - exponent predecode, 45 loads
+     - INV, BUFx3, INV, AND4, BUFx6f, BUFx10
+     - 182.82
+   * - 16-row block select
+     - AND2x2, fanout 8
+     - 80.39
+   * - row decode and flag OR tree
+     - AO21, OR5, OR5, OR4, OR5
+     - 286.65
+   * - compare ``magnitude[8:0] >= entry[18:10]``
+     - NOR2, AOI21, OA211, OA211
+     - 142.77
+   * - carry into bit 6 and sum
+     - AND3, AND2, XOR2
+     - 91.60
+   * - zero and 255 select
+     - OA21
+     - 23.18
+
+Twenty-two endpoints lie within 20 ps of the worst (7 within 10 ps, 535
+within 50 ps), counted with ``find_timing_paths -endpoint_path_count 1`` and
+checked against the ``slack_max`` of every register input and output.
+
+.. list-table:: Endpoints within 20 ps of the worst
+   :header-rows: 1
+
+   * - register
+     - endpoints
+     - worst slack (ps)
+   * - ``u_encode.s1_srgb_code[2]`` bits 3 to 7 (blue)
+     - 5
+     - 5.95
+   * - ``u_encode.s1_srgb_code[0]`` bits 4 to 7 (red)
+     - 4
+     - 11.17
+   * - ``u_encode.s1_srgb_code[1]`` bits 4 and 5 (green)
+     - 2
+     - 16.50
+   * - ``u_lane_a.u_hmul_odd.s1_sum_row``
+     - 4
+     - 23.94
+   * - ``u_lane_a.u_hmul_even.s1_sum_row``
+     - 2
+     - 22.38
+   * - ``u_lane_b.u_hmul_odd.s1_sum_row``
+     - 2
+     - 22.12
+   * - ``u_lane_b.u_vmul.s1_sum_row``
+     - 1
+     - 23.10
+   * - ``u_decode_even.s1_channel0``
+     - 2
+     - 17.33
+
+The lane endpoints start at the weight's sign bit (``weight_q[11]``) and the
+decode endpoints at ``u_level_buffers.read_parity_q``. A speed-grade job
+could register the table entry and ``magnitude[8:0]`` in stage 1 and do the
+compare and increment in stage 2, which would take the compare and carry
+(about 234 ps in this report) off the path without another clock, or move
+the OR tree, compare and carry to SLVT. Only SS in the functional mode was
+read, and whether a real blue value drives this exact chain was not checked.
