@@ -40,7 +40,12 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew or capacitance violations" [expr {$setup_slack * 1e12}] \
   [expr {$hold_slack * 1e12}] $electrical]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+# Sign-off read hold on the scan input paths 2.6 to 4.1 ps below this estimate (route-08: 3.14 against 7.27 ps,
+# route-09: -0.88 against 1.68 ps), because the port budgets count from its own mean clock arrival. Hold is therefore
+# mended up to 8 ps here, and setup up to 6 ps, the release's margins with that difference in hand.
+set hold_target 8
+set setup_target 6
+if {$setup_slack >= $setup_target * 1e-12 && $hold_slack >= $hold_target * 1e-12 && $electrical == 0} {
   # Nothing to mend, so the routed database stands as it is and the router does not run again.
   write_db $final/mgu.odb
   write_def $final/mgu.def
@@ -74,9 +79,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_target
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 2
+repair_timing -setup -setup_margin $setup_target
 unset_case_analysis [get_ports scan_en]
 # The spare cells are locked already and stay so.
 set locked {}

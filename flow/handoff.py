@@ -107,6 +107,16 @@ Datapath placement
 datapath.tcl runs inside the project's flow on the scanned netlist. The slot
 list gives its result in the routed macro (lower-left corner in microns and
 orientation), with instance names as in mgu.v.
+
+Spare cells
+-----------
+
+The macro holds 26 islands of spare cells for metal-only fixes, named
+``spare_NN_KIND_N`` in both netlists, with their tie nets ``spare_NN_tie_N``.
+Every input is tied low by a tie cell of its island, the outputs are open, and
+the spare flip-flops have their clock tied off, so they are not in the timing
+views, the clock tree or the scan chains. The abstract covers them like the
+rest of the macro.
 """
 
 
