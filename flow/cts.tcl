@@ -305,7 +305,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set best_predicted $predicted
       }
     }
-    if {$best ne "" && $best ne $driver && abs($best_predicted - $target) < abs($branch_arrival - $target) - 5} {
+    # A branch may not cross the mean by more than 5 ps. Extraction takes less off the short branches near the trunk's
+    # root than off the mean, so one moved past the mean became the latest sink in run route-10.
+    set crosses [expr {($best_predicted - $target) * ($branch_arrival - $target) < 0 && abs($best_predicted - $target) > 5}]
+    if {$best ne "" && $best ne $driver && !$crosses && abs($best_predicted - $target) < abs($branch_arrival - $target) - 5} {
       set net [[$best findITerm Y] getNet]
       $iterm disconnect
       $iterm connect $net
@@ -535,9 +538,12 @@ dict for {name inst} $port_registers {
   set root [[clock_root $net] getName]
   if {![dict exists $domain_drivers $root]} continue
   set best ""
+  # A net takes at most 24 loads. Arrivals are not estimated again between moves, so in run route-10 55 registers
+  # went to the one best net, whose clock pins then reached 72.6 ps of slew at TT.
   foreach candidate [dict get $domain_drivers $root] {
     lassign [center $candidate] x y
     if {abs($x - $register_x) + abs($y - $register_y) > 40 * $dbu} continue
+    if {[llength [[[$candidate findITerm Y] getNet] getITerms]] > 24} continue
     set cost [expr {abs([arrival $candidate Y] + $pin_delay - $mean_arrival)}]
     if {$best eq "" || $cost < $best_cost} {
       set best $candidate
