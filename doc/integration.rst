@@ -238,6 +238,19 @@ Shift runs both clocks at 10 ns with ``scan_en`` high. The reset
 synchronizers are not scanned, so ``rst_n`` and ``presetn`` must be high
 during shift.
 
+Spare cells
+-----------
+
+The macro holds 1,066 spare cells in 26 islands for metal-only fixes after
+tape-out (the specification's spare cell section gives their kinds and
+places). Both hand-off netlists carry them as ``spare_NN_KIND_N`` with tie
+nets ``spare_NN_tie_N``. Their inputs are tied low, their outputs are open
+and the spare flip-flops have their clock tied off, so they add no arc to
+the timing views, no sink to the clock and no flop to the scan chains.
+Timing tools list the 78 spare ``CLK`` pins as unclocked. A fix keeps
+every layer below the routing as it is, which ``make compare-base`` checks
+between two routed databases.
+
 Estimates
 ---------
 

@@ -138,3 +138,34 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,176 (59%) after the tree
      - ``route-08.rst``
+   * - route-09
+     - 3a8644a with the re-stitch fix of 4b6c9bd, from the datapath stage of route-08
+     - GDS, sign-off by hand: FAIL (hold at FF)
+     - +12.63
+     - 0
+     - -0.88 (FF), +4.3 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,372 (60%) after the tree
+     - ``route-09.rst``
+   * - route-10
+     - 4b6c9bd with the ECO stage of 91a0298, from the global placement of route-09
+     - GDS, sign-off by hand, stopped: FAIL (clock-pin slew)
+     - +9.8
+     - 0
+     - +2.9 (FF), +13.9 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,369 (60%) after the tree
+     - ``route-10.rst``
+   * - route-11
+     - 91a0298, ``make signoff`` from a clean clone, stopped
+     - detailed routing (stopped once route-10 had failed)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - ``route-10.rst``
+
