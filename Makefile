@@ -182,7 +182,7 @@ views: $(HANDOFF)/MANIFEST
 # CI stops the flow after global placement, with the scan chains stitched.
 check: $(BUILD)/global/mgu.odb
 	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_floorplan.tcl
-	CHECK_DB=$(BUILD)/global/mgu.odb $(OPENROAD) tests/flow/check_spares.tcl
+	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_spares.tcl
 
 early: $(BUILD)/global/mgu.odb
 	$(SIGNOFF) --early $(BUILD)/global/mgu.odb

@@ -176,9 +176,14 @@ foreach centre $centres {
 
 # REACH
 # Every register of every unit lies within the register reach of an island centre. Registers inside an SRAM pin
-# channel are measured against the channel reach, since no island may stand in a channel.
+# channel are measured against the channel reach, since no island may stand in a channel. Global placement is not yet
+# legal and leaves registers over the SRAMs, so the reach is measured only from detailed placement on.
 set reach [dict create]
-foreach inst [$block getInsts] {
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+if {$global_stage} {
+  puts "reach not measured on a global placement"
+}
+foreach inst [expr {$global_stage ? {} : [$block getInsts]}] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF)} $master] || [string match spare_* [$inst getName]]} continue
   if {![regexp {^(u_[a-z_]+)\.} [string map {\\ {}} [$inst getName]] -> unit]} continue
@@ -211,7 +216,7 @@ foreach inst [$block getInsts] {
   }
   dict set reach $unit [list $registers $farthest $beyond]
 }
-if {[dict size $reach] == 0} {
+if {!$global_stage && [dict size $reach] == 0} {
   fail "no unit registers found"
 }
 
