@@ -168,4 +168,23 @@ run that decided something is in this folder under the run's name.
      - not run
      - not read
      - ``route-10.rst``
-
+   * - route-12
+     - 16887ad, ``make signoff`` from a clean clone
+     - detailed routing, cut off when the machine stopped (its build folder and log were lost with it)
+     - +4.50 at global route (estimate)
+     - not read
+     - not reached
+     - not read
+     - not reached
+     - not read
+     - none
+   * - route-13
+     - 3b565d3, one ``make signoff`` from a clean clone (release 1.1)
+     - GDS, hand-off views, full sign-off: SIGNOFF PASS
+     - +9.81
+     - 0
+     - +8.3 (FF), +12.9 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,382 (60%) after the tree
+     - ``route-13.rst``

@@ -2,16 +2,16 @@ name,figure,value
 mgu,bench_box_region_cycles,1276
 mgu,bench_kaiser_region_cycles,3276
 mgu,bench_latency,34
-mgu,cell_area_um2,11277.2
+mgu,cell_area_um2,11490.8
 mgu,core_area_um2,24094.1
 mgu,die_area_um2,24788.4
 mgu,excepted_endpoints,712
 mgu,exceptions,11
-mgu,hold_slack_ns,0.003135
+mgu,hold_slack_ns,0.008334
 mgu,max_delays_ns,0.943
 mgu,period_ns,0.943
-mgu,power_mw,69.8998
-mgu,setup_slack_ns,0.005951
+mgu,power_mw,69.7221
+mgu,setup_slack_ns,0.009812
 mgu,synth_cells,85874
 mgu,timed_endpoints,33386
-mgu,wire_length_um,403175
+mgu,wire_length_um,404189
