@@ -7,7 +7,8 @@ covers it. Findings R1 to R12 came from the review of the plan. Findings S1 to
 S5 came up while the specification was written, and were reviewed the same
 way. Findings T1 and T2 came from a second review of the plan, which worked
 its cases against the specification and the RTL as built. Findings L1 to L6
-came from a review of the routed block of run ``route-06``.
+came from a review of the routed block of run ``route-06``, and M1 to M4
+from a review of release 1.0 (run ``route-08``).
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,70 @@ came from a review of the routed block of run ``route-06``.
        operators behind the difference, counted in run ``size-01``. The
        pending row says so.
      - run ``size-01``
+   * - M1
+     - The block had no spare cells. Any logic fix after tape-out, even one
+       gate, needed new base layers.
+     - serious
+     - 26 islands of 41 spare cells (1,066 cells, 1.24% of the netlist)
+       stand on a grid over the core, locked before global placement, with
+       inputs tied low and outputs open. Every unit register lies within
+       25 um of an island (50 um in the SRAM pin channels), the reach that a
+       75 ps fix budget allows at SS. The specification's spare cell section
+       derives kinds, counts and reach.
+     - ``make check-final`` (``tests/flow/check_spares.tcl``), seen to fail
+       with one island removed (``make check-spares-fault``); base layers by
+       ``make compare-base``, seen to fail on five altered copies
+       (``make compare-base-faults``); run ``route-13``
+   * - M2
+     - The Liberty views left out the block's derates. At SS on the route-08
+       database they gave the chip more slack than the block has at all 246
+       timed ports: ``rst_n`` setup by 227.7 ps, ``src_valid`` setup by
+       31.9 ps, ``scan_in[1]`` hold by 27.4 ps, and ``apb_pready`` shortest
+       clock-to-output by 166.1 ps, since the one arc per output served as
+       the minimum too.
+     - serious
+     - Each arc of the nominal model is moved by the measured difference
+       between the model's slack and the block's own derated slack at that
+       corner, and each output gets a shortest-path arc. The integration
+       notes give the method and no longer advise a derate at the chip.
+     - ``make views`` compares every port at SS and FF and fails above
+       1 ps; it failed on the release 1.0 views at both corners; run
+       ``route-13``
+   * - M3
+     - The margins were thin in route-08: hold +3.1 ps at FF, clock-pin
+       slew 56.0 of 60 ps at TT, insertion 337.4 of 350 ps and setup
+       +5.95 ps at SS. The first run with spare cells (``route-09``) missed
+       hold at FF by 0.88 ps on a scan input path and stood at +1.99 ps of
+       setup on global routes. The next (``route-10``) missed the clock-pin
+       slew at TT (72.6 ps) and had 343.9 ps of insertion and 66.9 ps of
+       skew.
+     - serious
+     - Four causes were found. Setup repair ran with ``scan_en`` free, and
+       the SE tree took 2,860 of the route stage's repair endpoints, so
+       setup is now repaired in the functional mode. Sign-off reads hold on
+       the scan input paths 2.6 to 4.1 ps below the routed estimate, so the
+       ECO stage mends hold up to 8 ps and setup up to 6 ps. The port
+       register step put 55 registers on one leaf, so a net now takes them
+       only up to 24 loads. The rebalancing moved a branch near the trunk's
+       root past the estimated mean, where extraction left it latest, so no
+       branch crosses the mean by more than 5 ps.
+     - run ``route-13``: setup +9.81 ps at SS, hold +8.3 ps at FF,
+       clock-pin slew 37.1 ps at TT, insertion 335.9 ps at SS, each better
+       than in route-08; skew at SS 61.9 ps against 59.4 ps, within the
+       specification's 80 ps and over the plan's 60 ps, listed as open
+   * - M4
+     - The worst setup path at SS (+5.95 ps in route-08) runs from
+       ``u_renorm.u_scale_z.s2_product`` to ``u_encode.s1_srgb_code`` through
+       the sRGB encode table of the blue channel: a predecoded exponent
+       selects a 16-row block (the AND2 of fanout 8), and an OR5, OR5, OR4,
+       OR5 chain forms the first-threshold flag before the compare and the
+       carry into code bit 6. 22 endpoints lie within 20 ps of it: 11 sRGB
+       code bits, 9 lane multiplier first stages fed by the weight's sign
+       bit, and 2 decode registers. In route-13 the worst path is a read of
+       the level buffers into decode stage 1 (+9.81 ps).
+     - minor
+     - None in this release, since the RTL is frozen. A speed-grade job can
+       register the table entry and the low magnitude bits in encode stage 1
+       and compare in stage 2, or move the table's OR tree, compare and
+       carry to SLVT.
+     - run ``route-08`` record

@@ -131,11 +131,18 @@ from the estimated mean). The worst clock pin at TT is
 Skew. Insertion fell by 1.5 ps, but the earliest register came 4.0 ps
 earlier than in route-08, so the project's skew rose from 59.4 to 61.9 ps:
 within the specification's limit of 80 ps, 1.9 ps over the plan's 60 ps.
-The earliest register, ``u_level_buffers.g_position[2].read_data_q[12]``,
-is a port register. The tree stage estimated every port register within
-30 ps of the mean; sign-off reads this one 34.0 ps before its mean of
-288.1 ps (limit 47.2 ps). This is the same gap between the estimate with
-clock wires on M5 and the extraction that moved a branch in route-10.
+The earliest registers are the 18 ``read_data_q`` port registers of level
+buffer position 2, behind their read clock gate
+(``u_level_buffers.g_position[2].read_clk``), at 274.0 to 277.0 ps, with
+the first stage of ``u_renorm.u_square_y`` next at 276.1 ps; the latest is
+``u_level_buffers.decode_valid_q`` at 335.9 ps, and the mean over the 7,966
+sinks is 311.0 ps after extraction against 348.1 ps estimated (a listing of
+the extracted arrivals from the final database and SPEF, run once for this
+record and not committed). The tree stage estimated every port register
+within 30 ps of the mean; sign-off reads ``read_data_q[12]`` 34.0 ps before
+its own mean of 288.1 ps (limit 47.2 ps). Extraction took about 37 ps off
+the mean but less off this gated branch, the same error of the
+estimate with clock wires on M5 by branch that moved a branch in route-10.
 
 Spare cells
 -----------
@@ -195,5 +202,6 @@ Not run or resting on estimates
   35 minutes and detailed routing 47, and the ECO stage routed again for
   30 minutes. The machine was a new one of the same kind; the stage times
   of route-08 were not kept, so the share of each cause is not known.
-* The cause of the 34 ps gap at the earliest port register is argued from
-  route-10, not traced branch by branch in this run.
+* The cause of the early gated branch is argued from the estimate's error
+  seen in route-10; the estimate and extraction of that branch were not
+  compared stage by stage in this run.
