@@ -29,6 +29,129 @@ report_checks -path_delay min -scenes ss -group_path_count 20 -format end > $out
 report_checks -path_delay min -scenes ff -group_path_count 20 -format end >> $out/hold_before.rpt
 puts [exec cat $out/before.rpt]
 
+# CLOCK SKEW
+# The tree stage balances the branches on estimated wires, and extraction after routing moves whole branches apart
+# again: in run route-13 the estimate put the mean register arrival at 348.1 ps and the extraction at 311.0 ps, and the
+# skew reached 61.9 ps at SS against the plan's 60 ps. The earliest registers then hung below two clock gates, each
+# with its own four- or eight-leaf tree, and the latest below two others, so the error lay in branches, not in leaves.
+# The routed tree is trimmed here on its own extraction. Every cell of the tree is SLVT; the same cell in LVT has the
+# same outline and pins and is slower, so a swap changes no wire and needs no routing. Each step tries every cell that
+# lies above the earliest sink and not above the latest one in LVT, and every LVT cell above the latest sink and not
+# above the earliest one back in SLVT, times the whole tree again, and keeps the swap that leaves the least skew. It
+# stops within the target, which leaves 4 ps to the plan's 60 ps, or when no swap lowers the skew by 0.1 ps.
+# Skew is measured as tests/flow/clock_report.tcl measures it: rising arrival, latest minus earliest, over every
+# register and SRAM clock pin of the core clock.
+set skew_target 56.0
+proc clock_tree {} {
+  global block
+  set sinks {}
+  set parent {}
+  set pending [list [list [[$block findBTerm clk] getNet] ""]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net driver
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin eq "CLK"} {
+        dict set parent [$inst getName] $driver
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        dict set parent [$inst getName] $driver
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [$inst getName]]
+        }
+      } elseif {($master eq "fakeram7_256x32" && $pin eq "clk") || $pin eq "CLK"} {
+        lappend sinks [list [get_pins "[$inst getName]/$pin"] $driver]
+      } else {
+        error "unexpected load $master/$pin of clock net [$net getName]"
+      }
+    }
+  }
+  return [list $sinks $parent]
+}
+proc tree_path {parent cell} {
+  set path {}
+  while {$cell ne ""} {
+    lappend path $cell
+    set cell [dict get $parent $cell]
+  }
+  return $path
+}
+proc clock_extremes {sinks} {
+  set latest -1e9
+  set earliest 1e9
+  foreach sink $sinks {
+    set arrival [get_property [lindex $sink 0] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name [lindex $sink 0]]"
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_sink $sink
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_sink $sink
+    }
+  }
+  return [list [expr {$latest - $earliest}] $earliest_sink $earliest $latest_sink $latest]
+}
+proc swap_vt {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+lassign [clock_tree] sinks parent
+set skew_report [open $out/skew.rpt w]
+lassign [clock_extremes $sinks] skew earliest_sink earliest latest_sink latest
+puts $skew_report [format "routed tree at SS: %d sinks, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
+  [llength $sinks] $earliest $latest $skew]
+set swaps 0
+while {$skew > $skew_target} {
+  set early_path [tree_path $parent [lindex $earliest_sink 1]]
+  set late_path [tree_path $parent [lindex $latest_sink 1]]
+  set candidates {}
+  foreach cell $early_path {
+    set master [[[$block findInst $cell] getMaster] getName]
+    if {$cell ni $late_path && [regsub {_SL$} $master {_L} slower] && [[ord::get_db] findMaster $slower] ne "NULL"} {
+      lappend candidates [list $cell $master $slower]
+    }
+  }
+  foreach cell $late_path {
+    set master [[[$block findInst $cell] getMaster] getName]
+    if {$cell ni $early_path && [regsub {_L$} $master {_SL} faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      lappend candidates [list $cell $master $faster]
+    }
+  }
+  set best ""
+  set best_skew [expr {$skew - 0.1}]
+  foreach candidate $candidates {
+    lassign $candidate cell master other
+    swap_vt $cell $other
+    set trial [lindex [clock_extremes $sinks] 0]
+    swap_vt $cell $master
+    if {$trial < $best_skew} {
+      set best $candidate
+      set best_skew $trial
+    }
+  }
+  if {$best eq ""} {
+    puts $skew_report [format "no swap of %d candidates lowers the skew of %.1f ps" [llength $candidates] $skew]
+    break
+  }
+  lassign $best cell master other
+  swap_vt $cell $other
+  incr swaps
+  lassign [clock_extremes $sinks] skew earliest_sink earliest latest_sink latest
+  puts $skew_report [format "%s %s -> %s: earliest %.1f ps, latest %.1f ps, skew %.1f ps" $cell $master $other \
+    $earliest $latest $skew]
+}
+puts $skew_report [format "%d cells swapped, skew %.1f ps (target %.1f ps)" $swaps $skew $skew_target]
+close $skew_report
+puts [exec cat $out/skew.rpt]
+
 # MISSES
 # Setup counts with scan_en at 0, as in the functional mode, since shift runs at 10 ns. Hold counts with scan_en free,
 # which covers both modes.
@@ -46,7 +169,8 @@ puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew or capacitance violation
 set hold_target 8
 set setup_target 6
 if {$setup_slack >= $setup_target * 1e-12 && $hold_slack >= $hold_target * 1e-12 && $electrical == 0} {
-  # Nothing to mend, so the routed database stands as it is and the router does not run again.
+  # Nothing to mend, so the routed database stands with the swaps above, which move no pin, and the router does not
+  # run again.
   write_db $final/mgu.odb
   write_def $final/mgu.def
   exit
