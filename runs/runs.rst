@@ -188,3 +188,33 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,382 (60%) after the tree
      - ``route-13.rst``
+   * - route-14
+     - 518900c (ECO stage with the clock trim) on the routed database of route-13
+     - ECO, GDS, hand-off views, full sign-off: SIGNOFF PASS
+     - +9.81
+     - 0
+     - +8.3 (FF), +13.4 (SS)
+     - 0 (global route, route-13)
+     - 0 (router), sign-off DRC pass
+     - 14,382 (60%) after the tree (route-13)
+     - ``route-14.rst``
+   * - place-04
+     - 3b565d3, global placement only, timed, on route-13's spare-cell database
+     - global placement (2,074 s)
+     - not timed
+     - not timed
+     - not run
+     - not read
+     - not routed
+     - not read
+     - ``place-04.rst``
+   * - place-05
+     - be9a854 (synthesis buffers taken out), global placement and placement on route-13's spare-cell database, 6 threads
+     - placement and repair (global placement 483 s)
+     - -1.57
+     - -0.002
+     - not run
+     - not read
+     - not routed
+     - 13,603 (56%)
+     - ``place-04.rst``
