@@ -227,7 +227,7 @@ from a review of release 1.0 (run ``route-08``).
      - CI stops the flow after global placement and runs the early sign-off
        check on that database. ``.ci/run`` installs Icarus Verilog when it
        is missing.
-     - ``.ci/run`` (a clean clone of a665308 with an empty HOME passed in 1,395 s, still over the aim: global placement takes 18 minutes)
+     - ``.ci/run`` (a clean clone of a665308 with an empty HOME passed in 1,395 s, still over the aim: global placement takes 18 minutes). With the spare cells CI rose to 3,190 s; the placer's first timing step took the 6,770 synthesis buffers out one by one (run ``place-04``). Global placement now takes them out in one pass first, and a clean clone of be9a854 passed in 1,081 s (run ``place-05``).
    * - L6
      - The locked ``cells`` setting of 102,000 is a ceiling at twice the
        estimate, not the plan, and the specification gave no derivation of
@@ -287,7 +287,11 @@ from a review of release 1.0 (run ``route-08``).
      - run ``route-13``: setup +9.81 ps at SS, hold +8.3 ps at FF,
        clock-pin slew 37.1 ps at TT, insertion 335.9 ps at SS, each better
        than in route-08; skew at SS 61.9 ps against 59.4 ps, within the
-       specification's 80 ps and over the plan's 60 ps, listed as open
+       specification's 80 ps and over the plan's 60 ps. The ECO stage now
+       trims the routed tree on its own extraction by SLVT-to-LVT swaps of
+       tree buffers; on route-13's routed database it gave 54.8 ps with
+       setup and hold unchanged (run ``route-14``). Open until a clean-clone
+       run of the commit that carries it ends.
    * - M4
      - The worst setup path at SS (+5.95 ps in route-08) runs from
        ``u_renorm.u_scale_z.s2_product`` to ``u_encode.s1_srgb_code`` through

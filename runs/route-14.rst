@@ -26,6 +26,9 @@ Verdict
     clk at SS: 7966 sinks (8 SRAM), insertion 335.9 ps, earliest 281.1 ps, skew 54.8 ps
     insertion delay 335.9 ps misses the target of 300 ps
     FOURSTATE PASS
+    SCAN PASS 17 chains
+
+``make signoff`` ended without an error from any target.
 
 The trim
 --------
@@ -88,7 +91,5 @@ TT and FF libraries on the final database and its SPEF.
 Not run
 -------
 
-* The scan shift simulation of this run's final database was still running
-  when this record was written, and its result is not recorded here.
 * The run reused route-13's stages up to routing, so it is not a release
   run; ``route-15`` rebuilds from a clean clone.

@@ -29,6 +29,16 @@ cells in 26 islands for metal-only fixes, and Liberty views that carry the
 block's derates, with no port more than 0.06 ps optimistic at SS or FF. The
 RTL is that of release 1.0. The record is `runs/release-1.1.rst`.
 
+Main has moved on from release 1.1 in two flow changes, neither of which
+changes the RTL, and is not yet released, since no clean-clone run of it has
+ended: the ECO stage trims the routed clock tree by swapping tree buffers
+from SLVT to LVT, which on route-13's routed database took the skew at SS
+from 61.9 to 54.8 ps with SIGNOFF PASS (run route-14), and global placement
+takes the synthesis buffers out before the timing-driven placer, which
+brings the stage from 2,074 s to under 500 s and CI to 1,081 s (runs
+place-04 and place-05). Run route-16 (see Status) is the first build of
+both from a clean clone.
+
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
 `make signoff` from a clean clone of that commit built the block and its
 hand-off views, the sign-off command reported SIGNOFF PASS (27 checks
@@ -62,7 +72,7 @@ brackets.
 | outline | 199.152 x 124.470 um, fixed at RTL freeze | 24,788.4 um2; 56.1% at global placement with the spare cells | route-13 (sign-off goal) |
 | clock and APB pins | south-west corner | within 12 um of the corner, `clk` nearest (x 1.116 to 9.756 um) | route-13, `make check-final` |
 | clock insertion at SS | at most 350 ps (plan: 300) | 335.9 ps (337.4) | route-13, `tests/flow/clock_report.tcl` |
-| clock skew at SS | at most 80 ps (plan: 60) | 61.9 ps (59.4), over the plan | route-13, `tests/flow/clock_report.tcl` |
+| clock skew at SS | at most 80 ps (plan: 60) | 61.9 ps (59.4), over the plan; 54.8 ps after the ECO stage's trim on the same routed database (route-14) | route-13, route-14, `tests/flow/clock_report.tcl` |
 | clock-pin slew at TT | at most 60 ps | 37.1 ps (56.0) | route-13 (sign-off) |
 | port registers at every corner | within 5% of the period of the mean arrival | met (port skew 34.0 ps at SS, 29.2 in route-08) | route-13 (sign-off) |
 | routing | no overflow, no violation, signals on M2 to M7 | 0 overflow, 0 violations, 404,189 um | route-13 |
@@ -109,26 +119,29 @@ with its test or run.
 
 Open:
 
-* The clock skew at SS is 61.9 ps in route-13, against 59.4 ps in route-08:
-  within the specification's 80 ps, but over the plan's 60 ps, which release
-  1.0 met. Insertion fell by 1.5 ps, and the earliest register, a port
-  register of the level buffers (`g_position[2].read_data_q[12]`), came
-  4.0 ps earlier. The tree stage estimated every port register within 30 ps
-  of the mean; extraction puts this one 34.0 ps before it. The tree's
-  estimate with clock wires on M5 errs by branch length (see route-10), and
-  a correction of the estimate by branch is not built.
+* The clock skew at SS of release 1.1 is 61.9 ps in route-13, against
+  59.4 ps in route-08: within the specification's 80 ps, but over the plan's
+  60 ps, which release 1.0 met. The earliest registers hung below two clock
+  gates whose whole trees extraction left early, so the tree stage's
+  estimate with clock wires on M5 errs by branch, not by leaf. Main now
+  trims the routed tree in the ECO stage on its own extraction, with
+  SLVT-to-LVT swaps of tree buffers that move no pin (the specification's
+  clocking section). On route-13's routed database eight swaps gave 54.8 ps
+  at SS, 51.4 ps at TT and 52.2 ps at FF, with port skew 27.5 ps (34.0) and
+  setup and hold unchanged (route-14, SIGNOFF PASS). It is not released
+  until a clean-clone run of main ends.
 * The clock meets the limits but not the plan's insertion target: 335.9 ps
   against 300 ps (limit 350), because the trunk from the corner pin is
   167.6 um long (the specification's clocking section gives the budget).
-* CI is slower, not faster: a clean clone of 3b565d3 with an empty HOME
-  passed in 3,190 s on the machine of route-13, beside the release sign-off
-  run at 4 threads for the whole time, against 1,395 s for a665308 on the
-  earlier machine (20-minute aim). Global placement took about 43 minutes
-  of it, and 35 minutes alone in route-13. On the earlier machine a clean
-  clone of 799feeb, spare cells included, ran for 1,489 s beside a full
-  flow run and failed only at the spare-cell check since corrected, so the
-  machine, not the spare cells, is the likely cause; it was not measured
-  on one machine with and without them.
+* CI of release 1.1 was slower, not faster: a clean clone of 3b565d3 with
+  an empty HOME passed in 3,190 s (and 2,779 s on the CI machine), against
+  1,395 s for a665308 (20-minute aim). The cause is found: the timing-driven
+  placer's first timing step rebuilt the buffer trees of every driver and
+  took the 6,770 synthesis buffers out one by one, 1,650 of the stage's
+  2,074 s on one thread (run place-04). Main takes them out in one pass
+  before the placer; a clean clone of be9a854 with an empty HOME passed
+  `.ci/run` in 1,081 s on this machine, beside two flow runs, with global
+  placement at 7.6 minutes. The CI machine's time for it is not known yet.
 * `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
   elaboration for any value but 2.
 * The planned size is the measured netlist (85,874 cells against about
@@ -217,10 +230,12 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 the four-state run, the bench with bound checkers and the lane unit tests
 while the flow runs through global placement with the scan chains stitched,
 then `signoff run --early` on that database, the floorplan check and the
-spare-cell check. A clean clone of commit 3b565d3 with an empty HOME passed
-in 3,190 s beside a sign-off run at 4 threads, over the 20-minute aim;
-timing-driven global placement took about 43 of those minutes (Status gives
-the comparison with earlier runs).
+spare-cell check. A clean clone of commit be9a854 with an empty HOME passed
+in 1,081 s (18 minutes) beside two flow runs at 8 threads, within the
+20-minute aim: synthesis 6 minutes, the stages to the spare cells 2, global
+placement 7.6, while the sign-off checks, the four-state run, the checkers
+and the unit tests ran beside them. For release 1.1 (3b565d3) it took
+3,190 s; Status gives the cause.
 `build/` may be a link to a folder outside the repository.
 
 ## Layout of the repository
