@@ -207,19 +207,6 @@ repair_timing -hold -hold_margin $hold_target
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_target
 unset_case_analysis [get_ports scan_en]
-# New and resized cells keep one site clear on each side. In run route-16 a repair cell was legalized against a
-# flip-flop of the level buffers, and the router then found no access point for the flip-flop's SE pin (DRT-1231)
-# and stopped.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
-    lappend moved $name
-  }
-}
-if {[llength $moved]} {
-  set_placement_padding -left 1 -right 1 -instances [get_cells $moved]
-}
 # The spare cells are locked already and stay so.
 set locked {}
 foreach inst [$block getInsts] {
