@@ -218,3 +218,23 @@ run that decided something is in this folder under the run's name.
      - not routed
      - 13,603 (56%)
      - ``place-04.rst``
+   * - route-15
+     - 518900c, ``make signoff`` from a clean clone, stopped
+     - detailed routing (stopped to free the machine for route-16)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not read
+     - ``route-16.rst``
+   * - route-16
+     - be9a854, ``make signoff`` from a clean clone; the ECO stage run again with 183c6bc
+     - detailed routing; the ECO stage stopped twice on a pin without an access point (DRT-1231)
+     - +9.89 (routed estimate)
+     - not read
+     - +2.79 (routed estimate)
+     - 0 (global route)
+     - 0 (router, before the ECO)
+     - 14,201 (59%) after the tree
+     - ``route-16.rst``

@@ -36,8 +36,9 @@ from SLVT to LVT, which on route-13's routed database took the skew at SS
 from 61.9 to 54.8 ps with SIGNOFF PASS (run route-14), and global placement
 takes the synthesis buffers out before the timing-driven placer, which
 brings the stage from 2,074 s to under 500 s and CI to 1,081 s (runs
-place-04 and place-05). Run route-16 (see Status) is the first build of
-both from a clean clone.
+place-04 and place-05). Run route-16, the first build of both from a
+clean clone, routed with no violation and then stopped in the ECO stage
+(see Status).
 
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
 `make signoff` from a clean clone of that commit built the block and its
@@ -130,6 +131,13 @@ Open:
   at SS, 51.4 ps at TT and 52.2 ps at FF, with port skew 27.5 ps (34.0) and
   setup and hold unchanged (route-14, SIGNOFF PASS). It is not released
   until a clean-clone run of main ends.
+* Main has no signed-off build. Run route-16, a clean clone of be9a854,
+  routed with 0 violations (392,196 um) at a routed estimate of +9.89 ps
+  of setup and +2.79 ps of hold, and the trim took its skew at SS from
+  58.0 to 53.7 ps; the ECO stage's router then stopped twice on
+  `u_level_buffers.g_position[3].b_write_data_q[17]/SE` with no access
+  point (DRT-1231). The pin's net kept its wires and no cell near it
+  changed; the cause is not known (`runs/route-16.rst`).
 * The clock meets the limits but not the plan's insertion target: 335.9 ps
   against 300 ps (limit 350), because the trunk from the corner pin is
   167.6 um long (the specification's clocking section gives the budget).
@@ -154,8 +162,9 @@ Open:
   they were.
 * A full build took 13,295 s in route-13, against 6,070 s in route-08:
   global placement 35 minutes, detailed routing 47 and the ECO stage's
-  second routing 30. The machine was a new one of the same kind, and the
-  stage times of route-08 were not kept, so the cause is not known.
+  second routing 30. Global placement's share is explained (place-04) and
+  removed in main; the stage times of route-08 were not kept, so the rest
+  is not compared.
 
 Open items of the sign-off stand in `signoff/pending`.
 
