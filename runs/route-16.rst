@@ -24,9 +24,13 @@ within 3 um of the flip-flop along its row, or in the rows above and below,
 was new, moved or resized after the repair, and that the pin's net (the
 scan enable leaf ``net8512``, 51 SE pins and its driver) kept its wires and
 is not among the nets routed again. The padding was therefore reverted
-(1823326). The cause is not known: the routing stage's own router found an
-access point for the same pin in the same placement. The ECO stages of
-route-13 and route-14 routed again without this error.
+(1823326). A third copy of the stage with the trim turned off (its target
+set to 100 ps, so no swap; not committed) stopped on the same pin after
+its repair (30 nets to route again, routed estimate +9.90 ps of setup and
++4.17 ps of hold), so the trim is not the cause either. The cause is not
+known: the routing stage's own router found an access point for the same
+pin in the same placement. The ECO stages of route-13 and route-14 routed
+again without this error.
 
 Figures up to the ECO
 ---------------------

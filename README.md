@@ -137,7 +137,8 @@ Open:
   58.0 to 53.7 ps; the ECO stage's router then stopped twice on
   `u_level_buffers.g_position[3].b_write_data_q[17]/SE` with no access
   point (DRT-1231). The pin's net kept its wires and no cell near it
-  changed; the cause is not known (`runs/route-16.rst`).
+  changed, and the stage stopped there with the trim turned off too; the
+  cause is not known (`runs/route-16.rst`).
 * The clock meets the limits but not the plan's insertion target: 335.9 ps
   against 300 ps (limit 350), because the trunk from the corner pin is
   167.6 um long (the specification's clocking section gives the budget).
