@@ -8,7 +8,9 @@ to GDS, wrote the hand-off views with ``make views``, ran the sign-off
 command and the project's checks, and ended with exit status 0 after
 13,295 s on 2026-12-25. The RTL is that of release 1.0. Release 1.1 adds
 spare cells for metal-only fixes and timing views that carry the block's
-derates. Later commits add only records and notes.
+derates. Later commits change the ECO stage (a clock trim) and global
+placement (synthesis buffers taken out first); no build of them is signed
+off yet (runs ``route-14`` and ``route-16``).
 
 Verdict
 -------
