@@ -247,7 +247,38 @@ foreach {name net} $changed {
 }
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# ROUTING
+# In run route-16 the router stopped in its first pass with DRT-1231, a pin without an access point, on the SE pin of a
+# flip-flop whose net had kept its wires. The preferred access points of the flip-flop's pins, computed again, were
+# those of the routing stage, and no cell near the flip-flop had changed. The routed net met the pin on M2 at the left
+# end of the pin shape, 5 nm left of a global routing cell edge (x = 35.910 um), while the pin's access point lies
+# 1 um right of that edge; the router seems to have met the pin in a routing window that does not hold its access
+# point. Such a net is routed again here from its global route, and the router restarts. It stops for good on any
+# other error, or after four restarts.
+set restarts 0
+while 1 {
+  utl::teeFileBegin $out/route_attempt.log
+  set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set log [open $out/route_attempt.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr restarts] > 4} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: restart $restarts routes [$net getName] again, since the router found no access point on $pin"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed [$net getName] $net
+  }
+}
 
 # WIRES AFTER REPAIR
 # The router also rewires nets beside the change, and in run route-02 it left one of them open without a violation.
