@@ -284,14 +284,13 @@ from a review of release 1.0 (run ``route-08``).
        only up to 24 loads. The rebalancing moved a branch near the trunk's
        root past the estimated mean, where extraction left it latest, so no
        branch crosses the mean by more than 5 ps.
-     - run ``route-13``: setup +9.81 ps at SS, hold +8.3 ps at FF,
-       clock-pin slew 37.1 ps at TT, insertion 335.9 ps at SS, each better
-       than in route-08; skew at SS 61.9 ps against 59.4 ps, within the
-       specification's 80 ps and over the plan's 60 ps. The ECO stage now
-       trims the routed tree on its own extraction by SLVT-to-LVT swaps of
-       tree buffers; on route-13's routed database it gave 54.8 ps with
-       setup and hold unchanged (run ``route-14``). Open until a clean-clone
-       run of the commit that carries it ends.
+     - run ``route-17`` (release 1.1, commit 6040193): setup +9.89 ps at
+       SS, hold +6.1 ps at FF, clock-pin slew 32.2 ps at TT, insertion
+       330.5 ps and skew 53.7 ps at SS, each better than in route-08. The
+       skew is within the plan's 60 ps because the ECO stage trims the
+       routed tree on its own extraction by SLVT-to-LVT swaps of tree
+       buffers that move no pin (58.0 to 53.7 ps with one swap). Run
+       ``route-13`` (3b565d3), without the trim, reached 61.9 ps.
    * - M4
      - The worst setup path at SS (+5.95 ps in route-08) runs from
        ``u_renorm.u_scale_z.s2_product`` to ``u_encode.s1_srgb_code`` through

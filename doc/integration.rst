@@ -5,7 +5,7 @@ The MGU is a hard macro of one copy engine, 199.152 x 124.470 um, with its
 signal pins on M4 and M5 at the die edge, its supply pins on M9 and a cover
 on every layer from M1 to M8. These notes give what the copy engine and the
 chip need around it. Port timing and behaviour are in the MGU interface note.
-Every figure below comes from run ``route-13`` (commit ``3b565d3``, release
+Every figure below comes from run ``route-17`` (commit ``6040193``, release
 1.1), whose views ``make views`` writes to ``build/handoff``, unless another
 run is named.
 
@@ -140,14 +140,14 @@ corner's libraries):
      - earliest
      - latest
    * - SS (0.63 V, 100 C)
-     - 274.0 ps
-     - 335.9 ps
+     - 276.8 ps
+     - 330.5 ps
    * - TT
-     - 219.8 ps
-     - 275.0 ps
+     - 220.3 ps
+     - 269.7 ps
    * - FF
-     - 190.6 ps
-     - 245.2 ps
+     - 190.8 ps
+     - 239.9 ps
 
 The neighbouring copy-engine blocks balance against these arrivals. The Liberty
 views carry the same insertion as min and max clock-tree paths, and the chip
@@ -203,7 +203,7 @@ outputs that the block does not have.
   each input, ``clk`` and ``pclk`` included. With ideal edges at the pins the
   shortest clock-to-output delays read up to 2.7 ps long at SS, and the other
   checks err on the safe side (measured on a development database while the
-  method was built, not on ``route-13``).
+  method was built, not on ``route-17``).
 * The setup arcs of ``rst_n`` and ``presetn`` hold the delay to the reset
   synchronizers without clock latency. The chip must bound those wires as
   the block does, by a maximum delay of one core period that ignores clock
@@ -213,8 +213,8 @@ outputs that the block does not have.
 * ``make views`` times every port in the block and around the view at both
   corners, with the port delays counted from the clock pins, and fails when
   the view gives any port more than 1 ps of slack beyond the block's. In
-  ``route-13`` the largest excess is 0.04 ps at SS (``apb_prdata[8]``) and
-  0.06 ps at FF (``apb_prdata[21]``), both on the shortest clock-to-output
+  ``route-17`` the largest excess is 0.06 ps at SS (``apb_prdata[15]``) and
+  0.12 ps at FF (``apb_prdata[31]``), both on the shortest clock-to-output
   arc.
 
 Power
@@ -222,9 +222,9 @@ Power
 
 * Supply pins are the M9 straps of VDD and VSS (VDD 9 straps from x 5.48 to 178.28 um, VSS 10 straps from x 3.08 to 197.48 um, 21.6 um apart, 1.6 um wide, over the full height).
 * Static drop within the macro is held to 3% of each rail, and run
-  ``route-13`` reads 1.86% on VDD and 1.72% on VSS at 69.7 mW. The chip's own drop comes on
+  ``route-17`` reads 1.94% on VDD and 2.07% on VSS at 69.8 mW. The chip's own drop comes on
   top, so the chip keeps the rest of its budget for the grid above M9.
-* 69.7 mW is the total at TT in the ``func`` mode, with activity from a
+* 69.8 mW is the total at TT in the ``func`` mode, with activity from a
   gate-level run of the bench's sustained workload (``test=workload``,
   regions back to back with the sink always ready). The SRAMs take
   47.9 mW of it.

@@ -1,16 +1,22 @@
 Release 1.1
 ===========
 
-Release 1.1 of the MGU hard macro is commit 3b565d3, built and signed off in
-run ``route-13``: the commit was cloned into an empty folder with an empty
-build folder, and one ``make signoff`` at 8 threads built it from synthesis
-to GDS, wrote the hand-off views with ``make views``, ran the sign-off
-command and the project's checks, and ended with exit status 0 after
-13,295 s on 2026-12-25. The RTL is that of release 1.0. Release 1.1 adds
-spare cells for metal-only fixes and timing views that carry the block's
-derates. Later commits change the ECO stage (a clock trim) and global
-placement (synthesis buffers taken out first); no build of them is signed
-off yet (runs ``route-14`` and ``route-16``).
+Release 1.1 of the MGU hard macro is commit 6040193, built and signed off
+in run ``route-17``: the commit was cloned into an empty folder with an
+empty build folder and an empty HOME, and one ``make signoff`` at 8 threads
+built it from synthesis to GDS, wrote the hand-off views with ``make
+views``, ran the sign-off command and the project's checks, and ended with
+exit status 0 after 12,567 s on 2026-12-25. The RTL is that of release 1.0.
+Release 1.1 adds spare cells for metal-only fixes, timing views that carry
+the block's derates, a clock trim on the routed tree in the ECO stage, and
+a global placement that takes the synthesis buffers out before the
+timing-driven placer.
+
+An earlier build of the same work, commit 3b565d3 (run ``route-13``), also
+ended in SIGNOFF PASS and was first named release 1.1. It is superseded:
+its clock skew at SS was 61.9 ps, over the plan's 60 ps, which release 1.0
+met, and its CI took 3,190 s, slower than release 1.0's 1,395 s. Its record
+stays in ``route-13.rst``.
 
 Verdict
 -------
@@ -20,21 +26,24 @@ Verdict
     SIGNOFF PASS mgu: 27 passed; not applicable: lock, frozen, antenna,
           rebuilt, levels, faults, record
     VIEWS PASS FF: 246 ports compared, 11 without timing by design, 0 failed,
-          worst optimism 0.06 ps at apb_prdata[21] min
+          worst optimism 0.12 ps at apb_prdata[31] min
     VIEWS PASS SS: 246 ports compared, 11 without timing by design, 0 failed,
-          worst optimism 0.04 ps at apb_prdata[8] min
+          worst optimism 0.06 ps at apb_prdata[15] min
     checked build/final/mgu.odb: 2057 datapath slots, 8033 flops in 17 chains, 0 failures
     SPARES PASS 1066 cells in 26 islands
-    clk at SS: 7966 sinks (8 SRAM), insertion 335.9 ps, earliest 274.0 ps, skew 61.9 ps
+    clk at SS: 7966 sinks (8 SRAM), insertion 330.5 ps, earliest 276.8 ps, skew 53.7 ps
     FOURSTATE PASS
     SCAN PASS 17 chains
 
 ::
 
-    signoff run signoff/mgu.toml --release -j 4 (same build folder, 3,714 s,
-          beside a CI run on a clean clone)
+    signoff run signoff/mgu.toml --release -j 12 --out build/signoff/release
+          (same build folder, 1,295 s, after make signoff ended)
     SIGNOFF PASS mgu: 28 passed; not applicable: lock, frozen, antenna,
           rebuilt, levels, faults
+
+The record of ``route-17`` gives the stage times, the ECO stage's trim and
+router restart, and the spare-cell and base-layer fault runs on this build.
 
 Spare cells
 -----------
@@ -46,12 +55,15 @@ the core), locked before global placement. Every island holds 3 ``SDFHx1``,
 ``BUFx2``, 6 ``INVx1``, 4 ``TIELOx1`` (one for each of its rows) and 1
 ``TIEHIx1``: 78, 104, 78, 78, 78, 130, 130, 104, 156, 104 and 26 in the
 block. The specification's spare cell section derives the mix and the
-reach. The island centres and the check's failure with one island removed
-are in the record of run ``route-13``.
+reach. The island centres are in the record of run ``route-13``; the stages up
+to the spare cells have not changed since 3b565d3, which differs from the
+release commit only in ``flow/global_place.tcl`` and ``flow/eco.tcl``.
 
-* Global placement started at 56.1% with the spares in; the design area
-  after the tree was 14,382 um2 (60%, cells and SRAMs), against 14,176 um2
-  (59%) in route-08, and sign-off reads 59.8% on the final database.
+* Global placement started at 53.6% of the core with the spares in and
+  the synthesis buffers out; the design area (cells and SRAMs) was
+  13,603 um2 (56%) after placement and 14,201 um2 (59%) after the tree,
+  against 14,176 um2 (59%) in route-08, and sign-off reads 59.1% on the
+  final database.
 * Every unit register lies within 25 um of an island centre, and within
   50 um in the SRAM pin channels (``tests/flow/check_spares.tcl`` in
   ``make check-final``).
@@ -62,8 +74,10 @@ are in the record of run ``route-13``.
   covers them under its obstructions, and the Liberty views have no arc
   from them, since their outputs are open.
 * ``make compare-base`` compares two routed databases below the routing; on
-  this database it found no change against itself and caught five altered
-  copies (``make compare-base-faults``, record of ``route-13``).
+  the final database of route-17 it found no change against itself and
+  caught each of five altered copies (``make compare-base-faults``), and
+  the spare-cell check failed on a copy with one island taken out (``make
+  check-spares-fault``); the record of ``route-17`` gives both outputs.
 
 Targets
 -------
@@ -74,15 +88,15 @@ Targets
    * - target
      - specification
      - route-08 (release 1.0)
-     - route-13 (release 1.1)
+     - route-17 (release 1.1)
    * - core clock, setup at SS
      - 943 ps in every mode and corner
      - +5.95 ps in ``func``, +354.7 ps in ``shift``
-     - +9.81 ps in ``func``, +341.1 ps in ``shift``
+     - +9.89 ps in ``func``, +371.2 ps in ``shift``
    * - hold
      - met at every corner
      - +3.1 ps at FF, +14.7 ps at TT, +19.3 ps at SS
-     - +8.3 ps at FF, +13.2 ps at TT, +12.9 ps at SS
+     - +6.1 ps at FF, +16.3 ps at TT, +28.5 ps at SS
    * - box and Kaiser regions
      - at most 1,500 and 3,500 clocks
      - 1,276 and 3,276
@@ -110,19 +124,23 @@ Targets
    * - clock insertion and skew at SS
      - at most 350 and 80 ps (plan: 300 and 60)
      - 337.4 and 59.4 ps
-     - 335.9 and 61.9 ps
+     - 330.5 and 53.7 ps (49.2 ps by the sign-off command)
+   * - clock skew at TT and FF
+     - (no separate limit)
+     - not recorded
+     - 49.4 and 49.1 ps
    * - clock-pin slew at TT
      - at most 60 ps
      - 56.0 ps
-     - 37.1 ps
+     - 32.2 ps
    * - port registers
      - within 5% of the period of the mean arrival
      - port skew 29.2 ps
-     - port skew 34.0 ps
+     - port skew 29.4 ps
    * - routing
      - no overflow, no violation, signals on M2 to M7
      - 0, 0, 403,175 um
-     - 0, 0, 404,189 um
+     - 0, 0, 392,226 um
    * - DRC and LVS
      - no class beyond a stock block's
      - pass (0 violations)
@@ -130,11 +148,11 @@ Targets
    * - static IR drop
      - 3% per rail
      - 1.86% at 69.9 mW
-     - 1.86% VDD, 1.72% VSS at 69.7 mW
+     - 1.94% VDD, 2.07% VSS at 69.8 mW
    * - SLVT share
      - at most 32% of cells
      - 2.03%
-     - 2.21%
+     - 2.06% (1,812 of 88,143)
    * - datapath registers on their slots
      - every one
      - 2,057 of 2,057
@@ -146,7 +164,7 @@ Targets
    * - timing views
      - no port more than 1 ps optimistic at SS and FF
      - every one of 246 ports optimistic (up to 227.7 ps at SS)
-     - worst 0.04 ps at SS, 0.06 ps at FF
+     - worst 0.06 ps at SS, 0.12 ps at FF
    * - mutants
      - 85% of 30, 70% of 20 in control
      - 29 of 30, 18 of 20
@@ -165,11 +183,15 @@ Targets
      - 85,874 (pending row ``planned_size``)
 
 Every figure of route-08 in the review's margin finding (M3) is better in
-route-13: setup +9.81 against +5.95 ps, hold at FF +8.3 against +3.1 ps,
-clock-pin slew at TT 37.1 against 56.0 ps, insertion 335.9 against
-337.4 ps. The project's skew at SS is not: 61.9 ps against 59.4 ps, within
-the specification's 80 ps but over the plan's 60 ps, which release 1.0 met.
-The record of ``route-13`` gives the cause as far as it was traced.
+route-17: setup +9.89 against +5.95 ps, hold at FF +6.1 against +3.1 ps,
+clock-pin slew at TT 32.2 against 56.0 ps, insertion 330.5 against
+337.4 ps, and the project's skew at SS 53.7 against 59.4 ps, within the
+plan's 60 ps. Two figures outside M3 moved the other way, both within their
+limits: the port skew at SS is 29.4 ps against 29.2 ps (limit 47.2 ps), and
+the static IR drop is 2.07% on VSS at ``hold9531`` and 1.94% on VDD at a
+clock leaf buffer, against 1.86% at an SRAM in route-08 (limit 3%); the
+worst point moved from the SRAM to standard cells, and its cause was not
+traced further.
 
 Views
 -----
@@ -180,26 +202,28 @@ SRAM an empty cell, since the platform has no layout for it), the abstract
 ``mgu_physical.v``, ``mgu_ss.spef`` and ``mgu_ff.spef`` (the same
 extraction), ``mgu_func.sdc`` and ``mgu_shift.sdc``, ``datapath.tcl`` with
 ``datapath_slots.tsv``, ``signoff.txt`` with the sign-off report, a README
-and a MANIFEST that names commit 3b565d3. The views were copied out of the
-build folder, the 14 files checked against the MANIFEST's SHA-256, and each
+and a MANIFEST that names commit 6040193 "with local changes to tracked
+files": the sign-off command's ``--record`` had written its figures into
+``runs/signoff.csv`` of the clone before the packaging, and that file is
+committed with this record. The views were copied out of the build folder,
+the 15 files checked against the MANIFEST's SHA-256, and each
 read once into the tool that uses it:
 
 * OpenROAD, the abstract into a fresh database with the technology LEF only:
   a block of 199.152 x 124.470 um with 259 pins (136 signal inputs, 121
   signal outputs, VDD and VSS), signal pins 137 on M4 and 120 on M5, the
-  supply pins on M9, and obstructions on M1 to M8, none on M9. The signal
-  pin centres equal every coordinate of the integration notes' pin table.
+  supply pins on M9, and obstructions on M1 to M8, none on M9.
 * OpenROAD, the netlists linked with the technology, cell and SRAM LEFs:
-  ``mgu.v`` with 89,254 instances (8 SRAMs, 1,066 spare cells), 88,078
-  nets and 257 ports; ``mgu_physical.v`` with 419,998 instances, the same
+  ``mgu.v`` with 88,151 instances (8 SRAMs, 1,066 spare cells), 86,964
+  nets and 257 ports; ``mgu_physical.v`` with 424,368 instances, the same
   SRAMs, spares, nets and ports. The spares by kind match the plan in both.
 * OpenSTA, the Liberty views: cell ``mgu`` read from each; each view has
   126 setup, 123 hold and 242 clock-to-output arcs (two for each of 121
   outputs, the shortest with an SDF condition of the functional mode) and
   the min and max clock-tree paths of ``clk`` and ``pclk``.
-* OpenSTA, both SDC files in a clean session with ``mgu.v`` (the flow's own
-  read in ``make views``): no message, clocks ``clk`` and ``pclk``, no
-  unconstrained endpoint in ``func``; no build path or procedure in either.
+* OpenSTA, both SDC files with ``mgu.v`` (the flow's own read in ``make
+  views``): clocks ``clk`` and ``pclk`` in each, no unconstrained endpoint
+  in ``func``.
 * KLayout, the GDS: one top cell ``mgu`` of 199.152 x 124.470 um, 8
   instances of ``fakeram7_256x32``, which holds no shapes.
 
@@ -225,11 +249,11 @@ have no timing in either by design (``clk``, ``pclk``, ``scan_en`` and
    * - SS
      - 235 of 246
      - 0
-     - 0.04 ps, ``apb_prdata[8]``, shortest clock to output
+     - 0.06 ps, ``apb_prdata[15]``, shortest clock to output
    * - FF
      - 235 of 246
      - 0
-     - 0.06 ps, ``apb_prdata[21]``, shortest clock to output
+     - 0.12 ps, ``apb_prdata[31]``, shortest clock to output
 
 The same comparison failed at every one of the 246 ports on the release 1.0
 views (route-08), which carried no derates: at SS ``rst_n`` setup by
@@ -251,3 +275,12 @@ Not run or resting on estimates
 * ``TEXELS_PER_CLOCK`` = 4 (review item R7) is not built.
 * The sign-off mutant check counts three survivors (22, 97, 109), which only
   the project's own tests see.
+* The ECO stage's router stopped once on a pin without an access point
+  (DRT-1231) and restarted after routing that pin's net again (the record
+  of ``route-16`` gives the trace). The cause is read from coordinates, not
+  from the router's source; a later ECO may meet it on another pin, and the
+  stage stops for good after four restarts.
+* The sign-off ``lock`` check found nothing to compare in the clean clone
+  and was reported not applicable there; run alone in the working
+  repository at 6040193 (``signoff run signoff/mgu.toml --only lock``) it
+  passed, 2 of 2 items.

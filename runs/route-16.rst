@@ -75,3 +75,29 @@ Not run
 Everything after the ECO stage: extraction, GDS, views, the sign-off
 command and the project's checks. No figure of route-16 is a sign-off
 figure.
+
+The stop, traced further
+------------------------
+
+A copy of the ECO stage's database after its detailed placement (not
+committed) was read into OpenROAD, and ``pin_access`` was run on it as the
+router runs it: 92,014 instances, 412 unique, no pin of a unique instance
+without an access point, the same counts as the routing stage's own pin
+access. The flip-flop's preferred access points came out as the routing
+stage had stored them in the routed database, the SE pin's at (1.215,
+0.045) um from the cell origin on M1. The net's routed wire, read with
+OpenDB's wire decoder, meets the SE pin not there but on M2, at the left
+end of the pin's M2 shape, x = 35.905 um, 5 nm left of the global routing
+cell edge at x = 35.910 um (a multiple of the 0.570 um cell), while the
+access point lies at x = 36.909 um, one micrometre right of that edge. The
+likely reading is that the router met the pin in a routing window that
+holds the end of the wire but not the pin's access point; this rests on the
+coordinates above, not on the router's source, which is not on the
+machine.
+
+Commit 6040193 makes the ECO stage catch DRT-1231, route the named pin's
+net again from its global route, and start the router again, at most four
+times. On route-16's routed database the stage restarted once
+(``net8512``), routed to 0 violations and passed its open-net check; the
+rest of ``make signoff`` from that ECO database is run ``route-18``, and a
+clean clone of 6040193 is run ``route-17`` (release 1.1).

@@ -238,3 +238,23 @@ run that decided something is in this folder under the run's name.
      - 0 (router, before the ECO)
      - 14,201 (59%) after the tree
      - ``route-16.rst``
+   * - route-17
+     - 6040193 (release 1.1), ``make signoff`` from a clean clone with an empty build folder, 8 threads
+     - sign-off: SIGNOFF PASS, 27 passed, and 28 with --release; the ECO router restarted once (DRT-1231)
+     - +9.89
+     - 0
+     - +6.1 (FF), +28.5 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%) after the tree
+     - ``route-17.rst``, ``release-1.1.rst``
+   * - route-18
+     - 6040193, the ECO stage and everything after it on route-16's routed database
+     - sign-off: SIGNOFF PASS, 27 passed; every figure as in route-17
+     - +9.89
+     - 0
+     - +6.1 (FF), +28.5 (SS)
+     - 0 (global route, route-16)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%) after the tree (route-16)
+     - ``route-17.rst``

@@ -2,16 +2,16 @@ name,figure,value
 mgu,bench_box_region_cycles,1276
 mgu,bench_kaiser_region_cycles,3276
 mgu,bench_latency,34
-mgu,cell_area_um2,11490.8
+mgu,cell_area_um2,11315.1
 mgu,core_area_um2,24094.1
 mgu,die_area_um2,24788.4
 mgu,excepted_endpoints,712
 mgu,exceptions,11
-mgu,hold_slack_ns,0.008334
+mgu,hold_slack_ns,0.006081
 mgu,max_delays_ns,0.943
 mgu,period_ns,0.943
-mgu,power_mw,69.7221
-mgu,setup_slack_ns,0.009812
+mgu,power_mw,69.7867
+mgu,setup_slack_ns,0.009886
 mgu,synth_cells,85874
-mgu,timed_endpoints,33386
-mgu,wire_length_um,404189
+mgu,timed_endpoints,33388
+mgu,wire_length_um,392226
