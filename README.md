@@ -124,7 +124,8 @@ Open:
   167.6 um long (the specification's clocking section gives the budget).
 * CI: a clean clone of be9a854 with an empty HOME passed `.ci/run` in
   1,081 s on this machine beside two flow runs, and the CI machine passed
-  a0a9da5, the same flow, in 966 s, against 1,395 s for release 1.0 and
+  a0a9da5, the same flow, in 966 s (a clean clone of 62704d9: 726 s on
+  this machine alone), against 1,395 s for release 1.0 and
   3,190 s (2,779 s on the CI machine) for 3b565d3. The timing-driven
   placer's first timing step had taken the synthesis buffers out one by one
   on one thread (run place-04); global placement now takes them out in one
@@ -227,7 +228,8 @@ in 1,081 s (18 minutes) beside two flow runs at 8 threads, within the
 20-minute aim: synthesis 6 minutes, the stages to the spare cells 2, global
 placement 7.6, while the sign-off checks, the four-state run, the checkers
 and the unit tests ran beside them. The CI machine passed a0a9da5, the same
-flow, in 966 s.
+flow, in 966 s, and a clean clone of 62704d9 (release 1.1 with its records)
+with an empty HOME passed in 726 s on this machine with no other run.
 `build/` may be a link to a folder outside the repository.
 
 ## Layout of the repository
