@@ -1,11 +1,79 @@
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
 proc fail {message} {
   global failures
   puts "FAIL $message"
   incr failures
+}
+
+# USED SPARES
+# A metal-only fix lists the spares it wires into the logic, one line each after the header. A list that cannot be
+# read ends the check at once, before the database is read.
+set used [dict create]
+set listed [dict create]
+set using [info exists ::env(SPARES_USED)]
+if {$using} {
+  set list_file $::env(SPARES_USED)
+  set message "SPARES_USED is empty"
+  if {$list_file eq "" || [catch {
+    set channel [open $list_file r]
+    set text [read $channel]
+    close $channel
+  } message]} {
+    fail "cannot read the used spare list: $message"
+    puts "SPARES FAIL $failures"
+    exit 1
+  }
+  set lines [split $text \n]
+  if {[lindex $lines end] eq ""} {
+    set lines [lrange $lines 0 end-1]
+  }
+  if {[lindex $lines 0] ne "instance\tmaster\tisland"} {
+    fail "$list_file line 1 is not the header instance, master, island (tab separated)"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![regexp {^\S+\t\S+\tspare_\d+$} $line]} {
+      fail "$list_file line $number is malformed: '$line'"
+      continue
+    }
+    lassign $fields name master island
+    if {[dict exists $listed $name]} {
+      fail "$list_file line $number lists $name again"
+      continue
+    }
+    dict set listed $name [list $master $island]
+  }
+  if {[dict size $listed] == 0} {
+    fail "$list_file lists no spare"
+  }
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each listed cell must be a spare of the listed master and island. Tie low cells serve their rows and are no spares.
+dict for {name entry} $listed {
+  lassign $entry master island
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "used spare $name is not in the database"
+    continue
+  }
+  set actual [[$inst getMaster] getName]
+  if {![regexp {^(spare_\d+)_} $name -> prefix] || [string match TIELO* $actual]} {
+    fail "used spare $name is not a spare cell"
+    continue
+  }
+  if {$actual ne $master} {
+    fail "used spare $name is $actual, listed as $master"
+  }
+  if {$prefix ne $island} {
+    fail "used spare $name lies in island $prefix, listed in $island"
+  }
+  dict set used $name $prefix
 }
 
 # PLAN
@@ -38,8 +106,47 @@ if {[dict size $islands] != $planned_islands} {
   fail "[dict size $islands] spare islands, planned $planned_islands"
 }
 
+# CLOCK NETS
+# A used flip-flop must be clocked by a net of the tree. The nets are followed as the clock report follows them, from
+# each clock port through buffers, inverters and clock gates.
+set clock_nets [dict create]
+if {[dict size $used]} {
+  foreach port {clk pclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "clock port $port not found"
+      continue
+    }
+    set pending [list [list [$bterm getNet] ungated]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net gating
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          set next gated
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          set next $gating
+        } else {
+          continue
+        }
+        if {$output ne "NULL" && ![dict exists $clock_nets [$output getName]]} {
+          dict set clock_nets [$output getName] [list $port $next [$inst getName]]
+          lappend pending [list $output $next]
+        }
+      }
+    }
+  }
+}
+
 # COUNTS, PLACEMENT AND TIES
 set centres {}
+set used_counts [dict create]
+set used_clocks {}
 set spare_count 0
 set spare_area 0.0
 dict for {island insts} $islands {
@@ -65,6 +172,65 @@ dict for {island insts} $islands {
     if {![$inst isDoNotTouch]} {
       fail "$name is not marked do-not-touch"
     }
+
+    # A used spare is held to the rules of the logic around it instead of the tie rules.
+    if {[dict exists $used $name]} {
+      dict incr used_counts "spare_$island $master"
+      set flop [regexp {^(SDF|DFF)} $master]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+          fail [expr {[$iterm isOutputSignal] ? "used spare $name/$pin drives no net" : "used spare $name/$pin is unconnected"}]
+          continue
+        }
+        set net_name [$net getName]
+        set drivers {}
+        set loads 0
+        foreach term [$net getITerms] {
+          if {$term eq $iterm} continue
+          if {[$term isOutputSignal]} {
+            lappend drivers [[$term getInst] getName] [[[$term getInst] getMaster] getName]
+          } elseif {[$term isInputSignal]} {
+            incr loads
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] eq "INPUT"} {
+            lappend drivers [$port getName] port
+          } else {
+            incr loads
+          }
+        }
+        if {[$iterm isOutputSignal]} {
+          foreach {driver driver_master} $drivers {
+            fail "used spare $name/$pin drives $net_name together with $driver"
+          }
+          if {!$loads} {
+            fail "used spare $name/$pin drives $net_name, which has no load"
+          }
+          continue
+        }
+        if {![llength $drivers]} {
+          fail "used spare $name/$pin is on $net_name, which has no driver"
+          continue
+        }
+        lassign $drivers driver driver_master
+        if {[string match TIE* $driver_master]} {
+          fail "used spare $name/$pin is tied by $driver"
+        } elseif {$flop && $pin eq "CLK"} {
+          if {[dict exists $clock_nets $net_name]} {
+            lassign [dict get $clock_nets $net_name] port gating tree_cell
+            lappend used_clocks "$name/CLK on $net_name from $tree_cell, $port $gating"
+          } else {
+            fail "used spare $name/CLK is on $net_name, which no clock tree cell drives"
+          }
+        }
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type in {POWER GROUND}} continue
@@ -72,6 +238,11 @@ dict for {island insts} $islands {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
         if {[string match TIELO* $master]} {
+          # A row whose spares are all used can leave its tie cell with no net, and the cell stays where it is. A spare
+          # of that row still meant to be tied fails at its own inputs.
+          if {$net eq "NULL" && "spare_$island" in [dict values $used]} {
+            continue
+          }
           if {$net eq "NULL" || ![$net isDoNotTouch]} {
             fail "$name/$pin drives no do-not-touch tie net"
             continue
@@ -227,6 +398,19 @@ dict for {unit figures} $reach {
   puts [format "%-24s %9d %11.1f %7d" $unit $registers $farthest $beyond]
 }
 puts [format "spare cells %d in %d islands, %.1f um2" $spare_count [dict size $islands] $spare_area]
+if {$using} {
+  puts [format "%-9s %-20s %4s %7s" island cell used planned]
+  foreach key [lsort [dict keys $used_counts]] {
+    lassign $key island master
+    set planned [expr {[dict exists $plan $master] ? [dict get $plan $master] : 0}]
+    puts [format "%-9s %-20s %4d %7d" $island $master [dict get $used_counts $key] $planned]
+  }
+  foreach line $used_clocks {
+    puts $line
+  }
+  set used_islands [lsort -unique [dict values $used]]
+  puts "used spares [dict size $used] of [dict size $listed] listed, in [llength $used_islands] islands"
+}
 if {$failures} {
   puts "SPARES FAIL $failures"
   exit 1
