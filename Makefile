@@ -176,7 +176,7 @@ finish: $(FINAL)/mgu_ss.spef
 views: $(HANDOFF)/MANIFEST
 	@python3 flow/handoff.py verify
 
-.PHONY: cts route eco finish views check-cts check-final check-spares-fault signoff
+.PHONY: cts route eco finish views check-cts check-final check-spares-fault check-spares-used-fault signoff
 
 # CHECKS
 # CI stops the flow after global placement, with the scan chains stitched.
@@ -213,16 +213,20 @@ scan-shift: $(SCAN_DB)
 	@tail -3 $(BUILD)/scan_shift/scan_shift.log
 	@grep -q '^SCAN PASS 17 chains' $(BUILD)/scan_shift/scan_shift.log
 
-# Global placement runs beside the sign-off checks, and its log is printed once they are done.
+# Global placement and the ECO's bench run beside the sign-off checks, and their logs are printed once they are done.
 ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) global > $(BUILD)/ci_place.log 2>&1 & \
 	place=$$!; \
+	{ $(MAKE) n1-tree && $(SIGNOFF_N1) --only design,bench; } > $(BUILD)/ci_n1.log 2>&1 & \
+	eco=$$!; \
 	status=0; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) bench-checks || status=1; \
 	$(MAKE) unit-lane || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/ci_n1.log; \
 	wait $$place || status=1; \
 	cat $(BUILD)/ci_place.log; \
 	exit $$status
@@ -240,6 +244,28 @@ check-spares-fault: $(FINAL)/mgu.odb
 	  echo "the spare-cell check passed a database with an island missing"; exit 1; \
 	fi
 	@grep '^FAIL\|^SPARES' $(BUILD)/spares_fault/check.log
+
+# Given a fix's list of used spares, the spare-cell check must fail on the database from before the fix and name
+# every listed spare as tied. Both files must be named, so the target never runs on a default.
+USED_FAULT := $(BUILD)/spares_used_fault
+check-spares-used-fault:
+	@[ -n "$(CHECK_DB)" ] && [ -n "$(SPARES_USED)" ] || { echo "check-spares-used-fault needs CHECK_DB and SPARES_USED"; exit 1; }
+	@mkdir -p $(USED_FAULT)
+	if CHECK_DB=$(CHECK_DB) SPARES_USED=$(SPARES_USED) $(OPENROAD) tests/flow/check_spares.tcl > $(USED_FAULT)/check.log; then \
+	  echo "the spare-cell check passed the used spares on a database where they are tied"; exit 1; \
+	fi
+	@grep '^FAIL\|^SPARES' $(USED_FAULT)/check.log
+	@tail -1 $(USED_FAULT)/check.log | grep -q '^SPARES FAIL' && ! grep -q '^SPARES PASS' $(USED_FAULT)/check.log \
+	  || { echo "the check did not end in SPARES FAIL ($(USED_FAULT)/check.log)"; exit 1; }
+	@names=$$(awk -F '\t' 'NR > 1 { print $$1 }' $(SPARES_USED)); \
+	[ -n "$$names" ] || { echo "$(SPARES_USED) lists no spare"; exit 1; }; \
+	status=0; \
+	for name in $$names; do \
+	  grep -q "^FAIL used spare $$name/[A-Z0-9]* is tied by " $(USED_FAULT)/check.log \
+	    || { echo "$$name is not reported as tied"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "every listed spare reported as tied"; \
+	exit $$status
 
 check-final: $(FINAL)/mgu.odb
 	CHECK_DB=$(FINAL)/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
@@ -292,10 +318,138 @@ compare-base-faults:
 	done; \
 	exit $$status
 
+# GDS LAYERS
+# The streamed layouts are compared layer by layer. Metal and via layers from M1 up may differ and are listed, every
+# other layer of the platform's layer map must be the same. Both files must be named, as for the databases.
+BASE_GDS ?=
+NEW_GDS ?=
+PYTHON_EXE ?= python3
+GDS_CHECK := $(BUILD)/compare_gds
+.PHONY: compare-gds compare-gds-faults
+
+compare-gds:
+	@[ -n "$(BASE_GDS)" ] && [ -n "$(NEW_GDS)" ] || { echo "compare-gds needs BASE_GDS and NEW_GDS"; exit 1; }
+	timeout 900 $(PYTHON_EXE) tests/flow/compare_gds.py $(BASE_GDS) $(NEW_GDS)
+
+# The moved cell must end in GDS BASE CHANGED, the moved M2 wire in GDS METAL ONLY with M2 alone, both clean copies in
+# GDS SAME, and a missing, truncated, foreign or unmapped file in an error.
+compare-gds-faults:
+	@[ -n "$(BASE_GDS)" ] || { echo "compare-gds-faults needs BASE_GDS"; exit 1; }
+	@mkdir -p $(GDS_CHECK)
+	timeout 900 $(PYTHON_EXE) tests/flow/compare_gds_faults.py $(BASE_GDS) $(GDS_CHECK) > $(GDS_CHECK)/faults.log 2>&1 \
+	  || { tail -20 $(GDS_CHECK)/faults.log; exit 1; }
+	@rm -f $(GDS_CHECK)/missing.gds
+	@head -c 1000000 $(BASE_GDS) > $(GDS_CHECK)/truncated.gds
+	@echo "not a stream" > $(GDS_CHECK)/foreign.gds
+	@status=0; \
+	for case in self:$(BASE_GDS):0:"GDS SAME" same:$(GDS_CHECK)/same.gds:0:"GDS SAME" \
+	  moved:$(GDS_CHECK)/moved.gds:1:"GDS BASE CHANGED (layers: *" \
+	  metal:$(GDS_CHECK)/metal.gds:0:"GDS METAL ONLY (layers: M2 drawing 20/0)" \
+	  missing:$(GDS_CHECK)/missing.gds:2:"GDS COMPARE ERROR" truncated:$(GDS_CHECK)/truncated.gds:2:"GDS COMPARE ERROR" \
+	  foreign:$(GDS_CHECK)/foreign.gds:2:"GDS COMPARE ERROR" unmapped:$(GDS_CHECK)/unmapped.gds:2:"GDS COMPARE ERROR"; do \
+	  name=$${case%%:*}; \
+	  rest=$${case#*:}; \
+	  file=$${rest%%:*}; \
+	  rest=$${rest#*:}; \
+	  expected=$${rest%%:*}; \
+	  pattern=$${rest#*:}; \
+	  log=$(GDS_CHECK)/$$name.log; \
+	  begin=$$(date +%s); \
+	  timeout 900 $(PYTHON_EXE) tests/flow/compare_gds.py $(BASE_GDS) $$file > $$log 2>&1; \
+	  result=$$?; \
+	  last=$$(tail -1 $$log); \
+	  case "$$last" in \
+	    $$pattern) matched=1 ;; \
+	    *) matched=0 ;; \
+	  esac; \
+	  if [ $$result -eq $$expected ] && [ $$matched -eq 1 ]; then \
+	    echo "$$name: exit $$result in $$(( $$(date +%s) - begin )) s, $$last"; \
+	  else \
+	    echo "$$name: expected exit $$expected and '$$pattern', got exit $$result, '$$last' ($$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# IDEAL CLOCK EDGES
+# The shortest clock-to-output arc of each view against the block, both with ideal edges at the clock pins. A view
+# that cannot be read or an output without a path fails the target.
+IDEAL_BUILD ?= $(BUILD)
+.PHONY: ideal-edge
+
+ideal-edge:
+	@mkdir -p $(BUILD)/ideal_edge
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(BUILD)/ideal_edge/ideal_edge_$$corner.log; \
+	  VIEW_CORNER=$$corner IDEAL_BUILD=$(IDEAL_BUILD) IDEAL_DIR=$(BUILD)/ideal_edge $(STA) tests/flow/ideal_edge.tcl \
+	    > $$log 2>&1 || { grep -v '^Warning' $$log | tail -3; status=1; continue; }; \
+	  tail -1 $$log; \
+	done; \
+	exit $$status
+
+# RELEASE 1.2: METAL-ONLY ECO FOR FINDING N1
+# Release 1.1 is built above from the frozen sources, and its definition file must match the released one, since the
+# ECO names nets of that netlist. The RTL and bench changes are patches, applied to a copy of the sources in which the
+# flow's own targets synthesize the new RTL, finish the changed database and write its views.
+RELEASE_11_DEF := 03ddf3d54eeabfec056f5dd27023c8a58a168df30bd6926ad63a0c5e450fdd88
+N1 := $(BUILD)/n1
+N1_TREE := $(N1)/tree
+N1_BUILD := $(N1)/build
+N1_PATCHES := eco/n1_rtl.patch eco/n1_bench.patch
+N1_SOURCES := Makefile design.json rtl tb model tests flow constraints
+N1_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) -C $(N1_TREE) -o build/final/mgu.odb
+INPUTS_n1_tree := $(N1_PATCHES) Makefile design.json $(sort $(shell find rtl tb model tests flow constraints -type f))
+INPUTS_n1_eco := $(FINAL)/mgu.def $(FINAL)/mgu_ss.spef eco/n1.tcl flow/corners.tcl constraints/mgu_flow.sdc
+SIGNOFF_N1 := signoff run signoff/mgu_n1.toml
+.PHONY: check-base n1-tree n1 signoff-base signoff-n1 n1-checks check-n1-final n1-mutants
+
+$(BUILD)/stamps/n1_eco.sum: $(FINAL)/mgu_ss.spef
+
+check-base: $(FINAL)/mgu.odb
+	@echo "$(RELEASE_11_DEF)  $(FINAL)/mgu.def" | sha256sum --check --quiet \
+	  || { echo "$(FINAL)/mgu.def is not the release 1.1 database"; exit 1; }
+	@echo "BASE RELEASE 1.1 $(RELEASE_11_DEF)"
+
+# The copy's build folder lies beside it, so that a new copy keeps what was built.
+$(N1)/design.json: $(BUILD)/stamps/n1_tree.sum
+	rm -rf $(N1_TREE)
+	mkdir -p $(N1_TREE) $(N1_BUILD)
+	cp -r $(N1_SOURCES) $(N1_TREE)/
+	for patch in $(N1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(N1_TREE) < $$patch || exit 1; done
+	ln -s ../build $(N1_TREE)/build
+	python3 -c 'import json, sys; tree = sys.argv[1]; design = json.load(open(tree + "/design.json")); \
+	  design["files"] = [tree + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [tree + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [tree + "/" + name for name in design["bench"]["data"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(N1_TREE) $@
+
+n1-tree: $(N1)/design.json
+
+$(N1)/eco/mgu.odb: $(BUILD)/stamps/n1_eco.sum
+	$(MAKE) check-base
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(N1)/eco/eco.log eco/n1.tcl
+
+$(N1_BUILD)/final/mgu.odb: $(N1)/eco/mgu.odb $(N1)/design.json
+	@mkdir -p $(@D)
+	cp $(N1)/eco/mgu.odb $(N1)/eco/mgu.def $(@D)/
+
+n1: $(N1_BUILD)/final/mgu.odb
+	$(N1_MAKE) synth finish views
+
+check-n1-final: $(N1_BUILD)/final/mgu.odb
+	CHECK_DB=$(N1_BUILD)/final/mgu.odb $(OPENROAD) tests/flow/check_floorplan.tcl
+	CHECK_DB=$(N1_BUILD)/final/mgu.odb SPARES_USED=eco/n1_spares.tsv $(OPENROAD) tests/flow/check_spares.tcl
+	CHECK_DB=$(N1_BUILD)/final/mgu.odb $(OPENROAD) tests/flow/clock_report.tcl
+
+n1-mutants: $(N1)/design.json
+	tests/eco/mutants.sh $(N1_TREE) $(N1_BUILD)/mutants
+
 # Every check runs, and the target fails when any of them failed. The sign-off figures go to runs/signoff.csv, which
 # is committed with the run record, so that a later run shows any figure that moved. The views are packaged again
 # after the command, so that the hand-off carries its report.
-signoff: finish views
+signoff-base: finish views
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) views || status=1; \
@@ -303,6 +457,32 @@ signoff: finish views
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
 	exit $$status
+
+# The ECO's sign-off compares it with release 1.1, in cells, places, base layers and masks.
+signoff-n1: n1
+	status=0; \
+	$(SIGNOFF_N1) -j $(THREADS) --record --out $(N1_BUILD)/signoff/full || status=1; \
+	$(N1_MAKE) views || status=1; \
+	$(MAKE) check-n1-final || status=1; \
+	$(MAKE) compare-base BASE_DB=$(FINAL)/mgu.odb NEW_DB=$(N1_BUILD)/final/mgu.odb || status=1; \
+	$(MAKE) compare-gds BASE_GDS=$(FINAL)/mgu.gds NEW_GDS=$(N1_BUILD)/final/mgu.gds || status=1; \
+	$(N1_MAKE) scan-shift SCAN_DB=build/final/mgu.odb SCAN_REPORT=$(abspath $(N1)/eco/chains.rpt) || status=1; \
+	$(MAKE) ideal-edge IDEAL_BUILD=$(N1_BUILD) || status=1; \
+	exit $$status
+
+# The ECO's own checks that need no changed database: each is seen failing once on a bad input, and the four-state
+# run covers the changed RTL.
+n1-checks: $(FINAL)/mgu_ss.spef n1-tree
+	status=0; \
+	$(MAKE) check-spares-used-fault CHECK_DB=$(FINAL)/mgu.odb SPARES_USED=eco/n1_spares.tsv || status=1; \
+	$(MAKE) compare-gds-faults BASE_GDS=$(FINAL)/mgu.gds || status=1; \
+	$(N1_MAKE) fourstate || status=1; \
+	$(MAKE) n1-mutants || status=1; \
+	exit $$status
+
+# Release 1.1 and the ECO are signed off side by side once release 1.1 is finished.
+signoff: finish
+	$(MAKE) -j 3 signoff-base signoff-n1 n1-checks
 
 # RTL CHECKS AND UNIT TESTS
 # The bench runs of design.json again, with checkers bound into the RTL modules. The checkers name RTL registers that

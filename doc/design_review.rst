@@ -7,8 +7,9 @@ covers it. Findings R1 to R12 came from the review of the plan. Findings S1 to
 S5 came up while the specification was written, and were reviewed the same
 way. Findings T1 and T2 came from a second review of the plan, which worked
 its cases against the specification and the RTL as built. Findings L1 to L6
-came from a review of the routed block of run ``route-06``, and M1 to M4
-from a review of release 1.0 (run ``route-08``).
+came from a review of the routed block of run ``route-06``, M1 to M4
+from a review of release 1.0 (run ``route-08``), and N1 to N3 from a review
+of release 1.1 (run ``route-17``).
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,46 @@ from a review of release 1.0 (run ``route-08``).
        and compare in stage 2, or move the table's OR tree, compare and
        carry to SLVT.
      - run ``route-08`` record
+   * - N1
+     - BUSY is 1 while any region lies between its first written beat and
+       its level 5 beat taken at the result port, and the next region's
+       beats are written once level 5's reads of buffer A are issued. With
+       two box regions streamed back to back, STATUS polled between them
+       never shows BUSY low, so STATUS alone never shows that a region
+       ended.
+     - moderate
+     - STATUS bit 10, DONE, set by the event that counts REGIONS, cleared by
+       a write of 1, reset by ``rst_n``, set winning over clear. The RTL is
+       frozen, so the change is a patch of the register file made after the
+       freeze, and release 1.2 carries it into the release 1.1 layout in
+       metal by six spare cells of island ``spare_00``, one of them the
+       DONE flip-flop, which joins scan chain 0.
+     - bench case ``done`` (fails on the release 1.1 RTL), its mutants
+       ``done_stuck`` and ``clear_lost`` (``make n1-mutants``), sign-off
+       ``equiv`` and ``frozen`` of the ECO
+   * - N2
+     - The worst static drop moved from an SRAM (1.86%, route-08) to
+       standard cells in route-17: ``hold9531`` at (47.6, 38.3) um, 2.07%
+       on VSS, and the clock leaf buffer ``clkbuf_leaf_23`` at
+       (25.4, 80.2) um, 1.94% on VDD.
+     - minor
+     - The two points have different causes. The VSS point lies in the pin
+       channel between SRAMs A2 and B2, whose rails are 3.9 um stubs fed by
+       the channel's one M5 pair, where the tree put four large clock
+       buffers (0.109 mW on the rail pair against 0.014 mW in route-13).
+       That is local density, and the grid stays as it is. The VDD point
+       lies on the last rail under the north SRAM row, which the seven M5
+       straps west of x = 47 um did not reach, because a stack there would
+       come 5 nm into the SRAM halo. That rail was fed at two points only,
+       a flaw of the grid. Release 1.2 adds the seven stacks in metal.
+     - sign-off ``ir`` of release 1.2; the grid trace in the release 1.2
+       record
+   * - N3
+     - The integration notes gave 2.7 ps for the error of the shortest
+       clock-to-output arcs with ideal clock edges, from a development
+       database.
+     - minor
+     - Measured on the release build with ``make ideal-edge``
+       (``tests/flow/ideal_edge.tcl``): the view against the block, both
+       with ideal edges at ``clk`` and ``pclk``.
+     - ``make ideal-edge``, run in ``make signoff``

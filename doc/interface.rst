@@ -218,6 +218,14 @@ Status
   set again, the flag stays set.
 * REGIONS counts level 5 beats taken at the result port. A read that meets an
   increment returns either value.
+* DONE (release 1.2) is set in the clock in which REGIONS counts a region and
+  stays set until software writes 1 to bit 10. A read that meets the setting
+  clock returns DONE and REGIONS from the same side of it. A clear that meets
+  a new region's count leaves DONE set, as for the other flags.
+* To wait for the end of a region, software polls STATUS until DONE is 1 and
+  then writes 0x400 to clear it. BUSY is not suited to this with back-to-back
+  regions, because the next region's beats are written before the last level
+  5 beat leaves, so BUSY stays 1 from one region into the next.
 * STALLS counts clocks in which the engine held an output for want of a
   result FIFO credit. With ``res_ready`` held high it stays 0.
 
