@@ -32,7 +32,8 @@ all: place
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or settings changes, whatever their dates. The stamp is rewritten
-# only when its digest differs, so make sees it as new only then.
+# only when its digest differs, so make sees it as new only then. Each make writes its own draft, because the two
+# releases are signed off by makes that run side by side.
 SETTINGS := $(PLATFORM_DIR) $(THREADS) $(CLOCK_PERIOD_PS)
 INPUTS_synth := design.json $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan := $(BUILD)/synth/mgu.v flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
@@ -44,8 +45,9 @@ INPUTS_place := $(BUILD)/global/mgu.odb flow/setup.tcl flow/place.tcl $(CONSTRAI
 
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*) && echo "$(SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@draft=$@.$$$$; \
+	{ sha256sum $(INPUTS_$*) && echo "$(SETTINGS)"; } > $$draft || { rm -f $$draft; exit 1; }; \
+	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/mgu.v
 $(BUILD)/stamps/scan.sum: $(BUILD)/floorplan/mgu.odb
