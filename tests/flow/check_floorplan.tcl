@@ -251,10 +251,16 @@ proc loads_through_buffers {net} {
   }
   return $loads
 }
+# A spare flip-flop that a fix has put to use is no longer tied, and it must sit in a chain like every other.
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL" \
+        && ![string match spare_*_tie_* [[$scan_input getNet] getName]]} {
+      incr scan_flops
+    }
     continue
   } elseif {[string match SDF* $master]} {
     incr scan_flops
