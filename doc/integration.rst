@@ -7,7 +7,11 @@ on every layer from M1 to M8. These notes give what the copy engine and the
 chip need around it. Port timing and behaviour are in the MGU interface note.
 Every figure below comes from run ``route-17`` (commit ``6040193``, release
 1.1), whose views ``make views`` writes to ``build/handoff``, unless another
-run is named.
+run is named. Release 1.2 is the same layout with a metal-only change: STATUS
+gains DONE (bit 10), scan chain 0 gains one flip-flop, and seven via stacks
+join the grid under the north SRAM row. Its views are written by ``make n1``
+to ``build/n1/build/handoff``, and the figures that it changes are given
+below for run ``eco-02``.
 
 Pins
 ----
@@ -165,6 +169,10 @@ Resets
 * After ``rst_n`` every register is 0, so software writes the weights and
   then CTRL with ENABLE set before the source can send. ``presetn`` alone
   leaves a region running.
+* From release 1.2, software waits for the end of a region on STATUS.DONE
+  and clears it with a write of 0x400. BUSY does not fall between regions
+  that the source streams back to back. A release 1.1 block reads bit 10 as
+  0, so a driver for both keeps comparing the REGIONS count there.
 
 Port budgets
 ------------
@@ -201,9 +209,12 @@ outputs that the block does not have.
   tables only. The whole model holds in the functional mode.
 * The model takes no input slew, so every arc is exact for a BUFx2 driving
   each input, ``clk`` and ``pclk`` included. With ideal edges at the pins the
-  shortest clock-to-output delays read up to 2.7 ps long at SS, and the other
-  checks err on the safe side (measured on a development database while the
-  method was built, not on ``route-17``).
+  shortest clock-to-output arcs read long at every output, by up to 2.50 ps
+  at SS (``apb_prdata[15]``) and 1.00 ps at FF (``apb_prdata[31]``), and the
+  other checks err on the safe side (``make ideal-edge`` on ``route-17`` and
+  ``eco-02``). A chip whose clock edges at the pins are sharper than a
+  BUFx2's therefore reads up to that much hold slack too much at the
+  flip-flops that capture these outputs.
 * The setup arcs of ``rst_n`` and ``presetn`` hold the delay to the reset
   synchronizers without clock latency. The chip must bound those wires as
   the block does, by a maximum delay of one core period that ignores clock
@@ -222,7 +233,9 @@ Power
 
 * Supply pins are the M9 straps of VDD and VSS (VDD 9 straps from x 5.48 to 178.28 um, VSS 10 straps from x 3.08 to 197.48 um, 21.6 um apart, 1.6 um wide, over the full height).
 * Static drop within the macro is held to 3% of each rail, and run
-  ``route-17`` reads 1.94% on VDD and 2.07% on VSS at 69.8 mW. The chip's own drop comes on
+  ``route-17`` reads 1.94% on VDD and 2.07% on VSS at 69.8 mW. Release 1.2
+  (run ``eco-02``) reads 1.90% on VDD, with the via stacks added under the
+  north SRAM row, and 2.07% on VSS. The chip's own drop comes on
   top, so the chip keeps the rest of its budget for the grid above M9.
 * 69.8 mW is the total at TT in the ``func`` mode, with activity from a
   gate-level run of the bench's sustained workload (``test=workload``,
@@ -236,7 +249,8 @@ Test
 
 Full scan with 17 chains: 16 on ``clk`` (``scan_in[15:0]``,
 ``scan_out[15:0]``) and one on ``pclk`` (``scan_in[16]``, ``scan_out[16]``),
-8,033 scan flops in all. Every chain inverts its data at each stage.
+8,033 scan flops in all (8,034 in release 1.2, whose chain 0 has 498
+flip-flops). Every chain inverts its data at each stage.
 Shift runs both clocks at 10 ns with ``scan_en`` high. The reset
 synchronizers are not scanned, so ``rst_n`` and ``presetn`` must be high
 during shift.
@@ -252,7 +266,13 @@ and the spare flip-flops have their clock tied off, so they add no arc to
 the timing views, no sink to the clock and no flop to the scan chains.
 Timing tools list the 78 spare ``CLK`` pins as unclocked. A fix keeps
 every layer below the routing as it is, which ``make compare-base`` checks
-between two routed databases.
+between two routed databases and ``make compare-gds`` between two GDS files.
+
+Release 1.2 uses six spares of island ``spare_00`` (one ``SDFHx1``, two
+``OAI21x1``, one ``AOI21x1`` and two ``INVx1``), listed in
+``eco/n1_spares.tsv``. The used flip-flop holds STATUS.DONE, is clocked from
+the ungated leaf ``clknet_leaf_0_clk_trunk_28988_regs`` and sits in scan
+chain 0, so 77 spare ``CLK`` pins stay unclocked.
 
 Estimates
 ---------

@@ -219,8 +219,9 @@ Status
 * REGIONS counts level 5 beats taken at the result port. A read that meets an
   increment returns either value.
 * DONE (release 1.2) is set in the clock in which REGIONS counts a region and
-  stays set until software writes 1 to bit 10. A read that meets the setting
-  clock returns DONE and REGIONS from the same side of it. A clear that meets
+  stays set until software writes 1 to bit 10. A read that reaches the core
+  in the clock that counts a region returns DONE and REGIONS from before
+  that clock, and the next read returns both counted. A clear that meets
   a new region's count leaves DONE set, as for the other flags.
 * To wait for the end of a region, software polls STATUS until DONE is 1 and
   then writes 0x400 to clear it. BUSY is not suited to this with back-to-back

@@ -258,3 +258,23 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,201 (59%) after the tree (route-16)
      - ``route-17.rst``
+   * - eco-01
+     - 7b019dd without the via stacks, on a copy of route-17's build
+     - sign-off of the ECO: SIGNOFF PASS, 29 passed
+     - +9.89
+     - 0
+     - +6.1 (FF), +28.5 (SS)
+     - 0 (global route, route-16)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%), no cell changed
+     - ``eco-02.rst``
+   * - eco-02
+     - 7b019dd on a copy of route-17's build; floorplan check of 816ca31
+     - sign-off of the ECO: SIGNOFF PASS, 29 passed; floorplan check failed on the chain count, mended in 816ca31
+     - +9.89
+     - 0
+     - +5.1 (FF), +28.5 (SS)
+     - 0 (global route, route-16)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%), no cell changed
+     - ``eco-02.rst``

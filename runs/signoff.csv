@@ -23,11 +23,11 @@ mgu_n1,core_area_um2,24094.1
 mgu_n1,die_area_um2,24788.4
 mgu_n1,excepted_endpoints,716
 mgu_n1,exceptions,11
-mgu_n1,hold_slack_ns,0.006082
+mgu_n1,hold_slack_ns,0.005125
 mgu_n1,max_delays_ns,0.943
 mgu_n1,period_ns,0.943
-mgu_n1,power_mw,69.788
+mgu_n1,power_mw,69.7881
 mgu_n1,setup_slack_ns,0.009887
 mgu_n1,synth_cells,85839
 mgu_n1,timed_endpoints,33392
-mgu_n1,wire_length_um,392270
+mgu_n1,wire_length_um,392269

@@ -34,6 +34,21 @@ also passed sign-off and was first named release 1.1; it is superseded,
 since its skew at SS (61.9 ps) was over the plan's 60 ps and its CI took
 3,190 s.
 
+Release 1.2 is a metal-only change of release 1.1 and is not signed off
+yet. It adds STATUS.DONE (bit 10), which shows the end of each region when
+the source streams regions back to back (finding N1 of the design review),
+and seven VDD via stacks under the north SRAM row (finding N2). `make`
+builds release 1.1 from the frozen sources, checks its definition file
+against the released checksum, applies the RTL and bench patches in `eco/`
+to a copy of the sources, and wires six spare cells of island `spare_00` on
+the release 1.1 database (`eco/n1.tcl`). No cell is added, removed, moved
+or resized, and only M1 to M6 and V1 to V5 change. In the development run
+eco-02, on a copy of route-17's build, the ECO's sign-off configuration
+`signoff/mgu_n1.toml` reported SIGNOFF PASS (29 checks, frozen and equiv
+among them) and the project's checks passed after the floorplan check was
+mended (`runs/eco-02.rst`). The release run, one `make signoff` from a
+clean clone, has not been made for the present commit.
+
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
 `make signoff` from a clean clone of that commit built the block and its
 hand-off views, the sign-off command reported SIGNOFF PASS (27 checks
@@ -84,6 +99,26 @@ brackets.
 | scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist | route-17, `make scan-shift` |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode | built and read back once | route-17, `make views` (`runs/release-1.1.rst`) |
 
+### Release 1.2 (development run eco-02)
+
+Every target of release 1.1 stays met. Figures that the ECO changed, or
+that release 1.2 adds:
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| metal-only change | no cell added, removed, moved or resized; base layers, pins and outline as in release 1.1 | 0, 0, 0, 0; frozen check 3 of 3; `BASE SAME` | eco-02 (sign-off `frozen`, `make compare-base`) |
+| masks | every layer below M1 unchanged | `GDS METAL ONLY`: M1 to M6 and V1 to V5 changed | eco-02, `make compare-gds` |
+| netlist against the new RTL | equivalent | equiv 6 of 6, rtl 7 of 7 (20 of 25,052 points by random cycles) | eco-02 (sign-off) |
+| N1 bench case | fails on release 1.1, passes on release 1.2, RTL and gate level | as required; mutants `done_stuck`, `clear_lost` and the release 1.1 RTL caught | eco-02 (sign-off bench and gatesim, `make n1-mutants`) |
+| setup at SS | met | +9.89 ps (as route-17) | eco-02 (sign-off) |
+| hold | met | +5.1 ps at FF (6.1 in route-17; the input budget's reference register moved, see the record), +16.3 ps at TT, +28.5 ps at SS | eco-02 (sign-off) |
+| clock insertion, skew at SS | at most 350 ps, 60 ps | 330.4 ps, 53.6 ps over 7,967 sinks | eco-02, `tests/flow/clock_report.tcl` |
+| static IR drop | 3% per rail | 1.90% VDD (1.94%), 2.07% VSS | eco-02 (sign-off) |
+| scan | every chain, DONE scanned | 17 of 17 chains, chain 0 498 flip-flops, 8,034 in all | eco-02, `make scan-shift`, floorplan check |
+| spare cells | used spares wired, the rest tied | 6 used in `spare_00`, 1,060 tied; fails with the list on release 1.1 | eco-02, `check_spares.tcl`, `make check-spares-used-fault` |
+| timing views | within 1 ps at SS and FF | 0.06 ps at SS, 0.12 ps at FF; LEF equal to release 1.1's | eco-02, `make views` |
+| ECO turnaround | | about 93 minutes from the release 1.1 database to sign-off | eco-02 |
+
 ## Status
 
 RTL freeze is declared at commit 8874131. The outline is fixed from then on:
@@ -95,7 +130,9 @@ its commit and run record. Three followed, each with its report: 999b534
 and e440097 stop holding renormalization register bits whose next state is
 a constant (the rtl check of routes 04 and 05), and dd3f77b builds the
 REGIONS and STALLS increments apart from their enables (placement timing of
-route-05). No RTL changed after dd3f77b.
+route-05). No RTL changed after dd3f77b in `rtl/`. Release 1.2's change of
+the register file (finding N1) is the patch `eco/n1_rtl.patch`, applied to
+a copy, so that `make` still rebuilds release 1.1.
 
 Closed: the specification, the reference model, the complete RTL at full
 size (`TEXELS_PER_CLOCK` = 2), the testbench and both throughput goals, the
@@ -110,15 +147,24 @@ than route-08 in setup (+9.89 against +5.95 ps), hold at FF (+6.1 against
 +3.1 ps), clock-pin slew at TT (32.2 against 56.0 ps), insertion (330.5
 against 337.4 ps) and skew at SS (53.7 against 59.4 ps); M4 by the route-08
 record, which names the encode stage's operation behind the worst path.
-The design review lists each with its test or run.
+Of the findings N1 to N3 from the review of release 1.1, N3 is closed by
+`make ideal-edge` (2.50 ps at SS, 1.00 ps at FF), and N1 and N2 are fixed in
+release 1.2, which waits for its release run. The design review lists each
+with its test or run.
 
 Open:
 
+* Release 1.2 is not signed off: the release run from a clean clone of the
+  present commit is still to be made, and `--release` has not been run on
+  `signoff/mgu_n1.toml`. A clean clone of 41a507a was started before the
+  floorplan check counted the used spare flip-flop, so its
+  `check-n1-final` fails.
 * Two figures outside the review's margin finding are a little worse than
   in route-08, both within their limits: the port skew at SS is 29.4 ps
-  (29.2 ps; limit 47.2 ps), and the static IR drop is 2.07% on VSS and
-  1.94% on VDD, at standard cells, against 1.86% at an SRAM in route-08
-  (limit 3%). The cause of the IR change was not traced.
+  (29.2 ps; limit 47.2 ps), and the static IR drop is 2.07% on VSS
+  against 1.86% at an SRAM in route-08 (limit 3%). The VSS point is local
+  density in the A2/B2 pin channel (finding N2); the VDD point was a gap of
+  the grid, closed in release 1.2.
 * The clock meets the limits but not the plan's insertion target: 330.5 ps
   against 300 ps (limit 350), because the trunk from the corner pin is
   167.6 um long (the specification's clocking section gives the budget).
@@ -137,9 +183,6 @@ Open:
   section on the planned size; the pending row `planned_size` stays open.
   It is a project row, so the sign-off command's release bars do not hold
   it.
-* A metal-only fix with the spare cells has not been made yet. It is the
-  next job; `make compare-base` will show that it left the base layers as
-  they were.
 * A full build took 12,567 s in route-17, against 13,295 s in route-13 and
   6,070 s in route-08. The stage times of route-08 were not kept, so they
   are not compared stage by stage.
@@ -171,15 +214,29 @@ Weaknesses known and not tested from the ports:
   in the platform's rules), so those figures are estimates.
 * The Liberty views carry the block's derates, fitted to its own slack at
   every port with a BUFx2 driving each input. With ideal edges at the pins
-  the shortest clock-to-output delays read a few ps long at SS; the 2.7 ps
-  given in the integration notes was measured on a development database
-  while the method was built, not on route-17.
+  the shortest clock-to-output arcs read long at every output, by up to
+  2.50 ps at SS and 1.00 ps at FF (`make ideal-edge`, route-17 and eco-02).
 * Each output's second, shortest clock-to-output arc carries an SDF
   condition of the functional mode so that OpenSTA keeps it apart from the
   longest. Only OpenSTA has read it; another timer may merge or drop it.
 * The spare flip-flops have their clocks tied off, so timing tools list 78
-  unclocked `CLK` pins. A fix that uses one hangs it on a leaf of its
-  domain (the specification's spare cell section).
+  unclocked `CLK` pins (77 in release 1.2). A fix that uses one hangs it on
+  a leaf of its domain and stitches it into a chain (the specification's
+  spare cell section).
+* `eco/n1.tcl` names nets of the release 1.1 netlist, most of them
+  anonymous, and holds each to its driver, so it stops on any other
+  database. The logic is proved by the equiv and rtl checks, not by the
+  script.
+* In eco-02 the router rewired the clock trunk nets `clk_trunk_08990` and
+  `clk_trunk_18989` beside the new via stacks. Hold at FF moved from +6.1
+  to +5.1 ps because the port budget's reference register changed, not the
+  path; insertion and skew moved by 0.1 ps.
+* The N1 bench case finds the clock in which a clearing write meets a
+  region's count from the ports, and relies on a REGIONS read at that clock
+  returning the old count, which the RTL does and a bound checker confirms.
+  The interface note states that order.
+* The N1 mutant run (`make n1-mutants`) builds the bench four times and takes
+  about 11 minutes, so it runs in `make signoff`, not in CI.
 * The ECO stage's router stopped in route-16 and route-17 on one SE pin
   with no access point (DRT-1231), whose net had kept its wires; the stage
   now routes that net again and restarts the router, at most four times.
@@ -229,14 +286,13 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 `make ci` runs `signoff run signoff/mgu.toml --only lock,design,bench,coverage,mutants`,
 the four-state run, the bench with bound checkers and the lane unit tests
 while the flow runs through global placement with the scan chains stitched,
-then `signoff run --early` on that database, the floorplan check and the
-spare-cell check. A clean clone of commit be9a854 with an empty HOME passed
-in 1,081 s (18 minutes) beside two flow runs at 8 threads, within the
-20-minute aim: synthesis 6 minutes, the stages to the spare cells 2, global
-placement 7.6, while the sign-off checks, the four-state run, the checkers
-and the unit tests ran beside them. The CI machine passed a0a9da5, the same
-flow, in 966 s, and a clean clone of 62704d9 (release 1.1 with its records)
-with an empty HOME passed in 726 s on this machine with no other run.
+and beside them the bench of release 1.2 (`signoff run signoff/mgu_n1.toml
+--only design,bench` on the patched copy), then `signoff run --early` on the
+placed database, the floorplan check and the spare-cell check. A clean
+clone of 7b019dd with an empty HOME passed in 920 s on this machine beside
+a sign-off run of the ECO, within the 966 s that the CI machine took for
+a0a9da5. Earlier: a clean clone of be9a854 passed in 1,081 s beside two flow
+runs, and a clean clone of 62704d9 in 726 s with no other run.
 `build/` may be a link to a folder outside the repository.
 
 ## Layout of the repository
