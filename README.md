@@ -288,10 +288,11 @@ the four-state run, the bench with bound checkers and the lane unit tests
 while the flow runs through global placement with the scan chains stitched,
 and beside them the bench of release 1.2 (`signoff run signoff/mgu_n1.toml
 --only design,bench` on the patched copy), then `signoff run --early` on the
-placed database, the floorplan check and the spare-cell check. A clean
-clone of 7b019dd with an empty HOME passed in 920 s on this machine beside
-a sign-off run of the ECO, within the 966 s that the CI machine took for
-a0a9da5. Earlier: a clean clone of be9a854 passed in 1,081 s beside two flow
+placed database, the floorplan check and the spare-cell check. Clean
+clones with an empty HOME passed on this machine in 920 s (7b019dd, beside
+a sign-off run of the ECO) and in 1,045 s (a389d80, beside the router of a
+full build at 8 threads); the CI machine took 966 s for a0a9da5. No run of
+the present CI on an idle machine was made. Earlier: a clean clone of be9a854 passed in 1,081 s beside two flow
 runs, and a clean clone of 62704d9 in 726 s with no other run.
 `build/` may be a link to a folder outside the repository.
 
