@@ -39,6 +39,14 @@ Verdict
     IDEAL EDGE SS: 121 outputs, largest error +2.50 ps at apb_prdata[15] fall
     IDEAL EDGE FF: 121 outputs, largest error +1.00 ps at apb_prdata[31] rise
 
+``signoff run signoff/mgu_n1.toml --release -j 6`` on the same build
+folder, after the run, took 2,238 s:
+
+::
+
+    SIGNOFF PASS mgu_n1: 30 passed; not applicable: antenna, rebuilt, levels,
+          faults
+
 The frozen check found 0 changes of base layers, pins and outline, and the
 ECO's own goals held: 0 cells added, removed, moved or resized. It counts 26
 nets rerouted. The equiv check compared the ECO's netlist with the new RTL
@@ -244,6 +252,5 @@ Not run or open
 * The release run: one ``make signoff`` from a clean clone. A clean clone of
   41a507a started before the floorplan check was mended, so its
   ``check-n1-final`` will fail as above.
-* ``--release`` on the ECO's configuration.
 * The hold figures of the new shift path are the flow's estimate; the
   sign-off reads hold over every path and found +5.1 ps at worst.

@@ -45,8 +45,9 @@ the release 1.1 database (`eco/n1.tcl`). No cell is added, removed, moved
 or resized, and only M1 to M6 and V1 to V5 change. In the development run
 eco-02, on a copy of route-17's build, the ECO's sign-off configuration
 `signoff/mgu_n1.toml` reported SIGNOFF PASS (29 checks, frozen and equiv
-among them) and the project's checks passed after the floorplan check was
-mended (`runs/eco-02.rst`). The release run, one `make signoff` from a
+among them), `--release` on that build SIGNOFF PASS (30 checks), and the
+project's checks passed after the floorplan check was mended
+(`runs/eco-02.rst`). The release run, one `make signoff` from a
 clean clone, has not been made for the present commit.
 
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
@@ -155,8 +156,8 @@ with its test or run.
 Open:
 
 * Release 1.2 is not signed off: the release run from a clean clone of the
-  present commit is still to be made, and `--release` has not been run on
-  `signoff/mgu_n1.toml`. A clean clone of 41a507a was started before the
+  present commit is still to be made (`--release` passed on the development
+  build of eco-02). A clean clone of 41a507a was started before the
   floorplan check counted the used spare flip-flop, so its
   `check-n1-final` fails.
 * Two figures outside the review's margin finding are a little worse than
