@@ -250,7 +250,11 @@ Not run or open
 ---------------
 
 * The release run: one ``make signoff`` from a clean clone. A clean clone of
-  41a507a started before the floorplan check was mended, so its
-  ``check-n1-final`` will fail as above.
+  41a507a, with an empty build folder and HOME, started at 19:51 before the
+  floorplan check was mended, so its ``check-n1-final`` would fail as
+  above. By 21:59 it had rebuilt release 1.1 from synthesis to the ECO
+  stage, and its definition file had the released checksum
+  (``03ddf3d5...``), so a clean clone rebuilds the database that the ECO
+  starts from. The run was ended there with the session.
 * The hold figures of the new shift path are the flow's estimate; the
   sign-off reads hold over every path and found +5.1 ps at worst.
