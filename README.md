@@ -47,8 +47,10 @@ eco-02, on a copy of route-17's build, the ECO's sign-off configuration
 `signoff/mgu_n1.toml` reported SIGNOFF PASS (29 checks, frozen and equiv
 among them), `--release` on that build SIGNOFF PASS (30 checks), and the
 project's checks passed after the floorplan check was mended
-(`runs/eco-02.rst`). The release run, one `make signoff` from a
-clean clone, has not been made for the present commit.
+(`runs/eco-02.rst`). A clean clone of 41a507a rebuilt release 1.1 with
+the released definition file (same sha256) in 128 minutes. The release
+run, one `make signoff` from a clean clone, has not been made for the
+present commit.
 
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
 `make signoff` from a clean clone of that commit built the block and its
