@@ -255,7 +255,7 @@ Not run or open
   above. By 21:59 it had rebuilt release 1.1 from synthesis to the ECO
   stage, and its definition file had the released checksum
   (``03ddf3d5...``), so a clean clone rebuilds the database that the ECO
-  starts from. The run was stopped at 22:04, in the timing report at the
+  starts from. The run was stopped at 22:02, in the timing report at the
   end of release 1.1's ECO stage, because it could not end before the
   session.
 * The hold figures of the new shift path are the flow's estimate; the
