@@ -162,17 +162,20 @@ Resets
 ------
 
 * Both resets are asynchronous and active low, and each must be held low
-  for at least 10 ns.
+  for at least 10 ns, and for at least two ``pclk`` cycles and ten ``clk``
+  cycles while a clock runs slower than rated.
 * The copy engine's ends of the source and result streams must be reset by
   the same ``rst_n``. A core reset discards the region in progress and every
   queued result, so a stream end that kept running would lose its framing.
 * After ``rst_n`` every register is 0, so software writes the weights and
   then CTRL with ENABLE set before the source can send. ``presetn`` alone
   leaves a region running.
-* From release 1.2, software waits for the end of a region on STATUS.DONE
-  and clears it with a write of 0x400. BUSY does not fall between regions
-  that the source streams back to back. A release 1.1 block reads bit 10 as
-  0, so a driver for both keeps comparing the REGIONS count there.
+* From release 1.2, software polls STATUS until DONE is 1, clears it with a
+  write of 0x400, then reads REGIONS, which counts every region ended so far:
+  DONE shows that at least one region has ended since it was last cleared.
+  BUSY does not fall between regions that the source streams back to back.
+  A release 1.1 block reads bit 10 as 0, so a driver for both keeps
+  comparing the REGIONS count there.
 
 Port budgets
 ------------
@@ -239,7 +242,8 @@ Power
   top, so the chip keeps the rest of its budget for the grid above M9.
 * 69.8 mW is the total at TT in the ``func`` mode, with activity from a
   gate-level run of the bench's sustained workload (``test=workload``,
-  regions back to back with the sink always ready). The SRAMs take
+  which starts each region on an idle engine, with the sink always
+  ready). The SRAMs take
   47.9 mW of it.
 * M8 and M9 are used by the macro's grid. Routing above the macro must keep
   to the chip's layers above M9.

@@ -148,8 +148,9 @@ Source
 
 A region is 512 beats, counted from the first beat after reset or after the
 previous region's 512th beat. Row y of level 0 is beats 16y to 16y + 15.
-``src_ready`` is low while ``rst_n`` is low, while CTRL.ENABLE is 0, and while
-the level buffer still holds a region whose last level has not been read.
+``src_ready`` is low only while ``rst_n`` is low, while CTRL.ENABLE is 0, and
+while the level buffer still holds a region whose last level has not been
+read.
 Up to two beats of the next region can be accepted before that happens.
 ``src_last`` is only checked (STATUS.LAST_EARLY and STATUS.LAST_MISSING) and
 never changes the framing.
@@ -170,12 +171,15 @@ and ``res_ready`` held high during the region, takes at most 1,500 clocks with
 the box kernel and 3,500 with Kaiser, from its first accepted source beat to
 its last accepted result beat. Back to back, the skid buffer can accept the
 next region's first beats while the previous region still runs, so that
-interval then also holds part of the previous region's tail.
+interval then also holds part of the previous region's tail. In a stream
+with ``src_valid`` and ``res_ready`` held high, regions end at most 1,500
+clocks apart with the box kernel and 3,500 with Kaiser.
 
 The pipeline latency L (MGU specification, Latency) is seen at the pins as
-follows. With ``res_ready`` held high from before the level 4 beats, let t4 be
-the clock edge at which a region's last level 4 beat is taken and t5 the edge
-at which its level 5 beat is taken. Then t5 - t4 = L + K, where K is the number
+follows. With no result beat waiting and ``res_ready`` held high from before
+the first level 4 texel is written, let t4 be the clock edge at which a
+region's last level 4 beat is taken and t5 the edge at which its level 5 beat
+is taken. Then t5 - t4 = L + K, where K is the number
 of reads of one output: 2 for the box kernel and 8 for Kaiser. The level 5
 reads cannot start before the level 4 texel (1, 1) is written, the first one
 follows that write by one clock, and each result beat is taken two clocks
@@ -213,20 +217,24 @@ Status
 ~~~~~~
 
 * LAST_EARLY and LAST_MISSING are set when the faulty beat is written into
-  the level buffer, before that region's first result beat. A beat can wait in
-  the skid buffer until the previous region has left buffer A. If a write of 1 clears a flag in the same clock as the flag is
-  set again, the flag stays set.
+  the level buffer. A beat can wait in the skid buffer until the previous
+  region has left buffer A. If a write of 1 clears a flag in the same clock as
+  the flag is set again, the flag stays set.
 * REGIONS counts level 5 beats taken at the result port. A read that meets an
   increment returns either value.
 * DONE (release 1.2) is set in the clock in which REGIONS counts a region and
-  stays set until software writes 1 to bit 10. A read that reaches the core
+  stays set until software writes 1 to bit 10, so it shows that at least one
+  region has ended since it was last cleared. A read that reaches the core
   in the clock that counts a region returns DONE and REGIONS from before
   that clock, and the next read returns both counted. A clear that meets
-  a new region's count leaves DONE set, as for the other flags.
-* To wait for the end of a region, software polls STATUS until DONE is 1 and
-  then writes 0x400 to clear it. BUSY is not suited to this with back-to-back
-  regions, because the next region's beats are written before the last level
-  5 beat leaves, so BUSY stays 1 from one region into the next.
+  a new region's count leaves DONE set, as for the other flags. A region
+  that ends between a read that returns DONE = 1 and the clear leaves DONE
+  cleared.
+* To wait for the end of regions, software polls STATUS until DONE is 1,
+  writes 0x400 to clear it, then reads REGIONS, which counts every region
+  ended so far. BUSY is not suited to this with back-to-back regions,
+  because the next region's beats are written before the last level 5 beat
+  leaves, so BUSY stays 1 from one region into the next.
 * STALLS counts clocks in which the engine held an output for want of a
   result FIFO credit. With ``res_ready`` held high it stays 0.
 
@@ -234,7 +242,8 @@ Resets
 ------
 
 Both resets are asynchronous and active low, and each must be held low for at
-least 10 ns (two ``pclk`` cycles).
+least 10 ns (two ``pclk`` cycles), and for at least two ``pclk`` cycles and ten
+``clk`` cycles while a clock runs slower than rated.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +273,8 @@ least 10 ns (two ``pclk`` cycles).
      - The transfer is dropped. A write whose request had reached the core
        takes effect, otherwise not (order free).
    * - ``presetn`` rises
-     - The first transfer may start in the first ``pclk`` cycle and completes
-       normally. It waits until the core's acknowledge of any older transfer
+     - The first transfer may start in any ``pclk`` cycle, that in which
+       ``presetn`` rises included, and completes normally. It waits until the core's acknowledge of any older transfer
        is seen low.
    * - both low
      - As ``rst_n`` low, with the bridge reset as well.

@@ -35,9 +35,11 @@ since its skew at SS (61.9 ps) was over the plan's 60 ps and its CI took
 3,190 s.
 
 Release 1.2 is a metal-only change of release 1.1 and is not signed off
-yet. It adds STATUS.DONE (bit 10), which shows the end of each region when
-the source streams regions back to back (finding N1 of the design review),
-and seven VDD via stacks under the north SRAM row (finding N2). `make`
+yet. It adds STATUS.DONE (bit 10), which shows that at least one region has
+ended since it was last cleared, where BUSY does not fall between regions
+that the source streams back to back (finding N1 of the design review;
+software then reads REGIONS for the count), and seven VDD via stacks under
+the north SRAM row (finding N2). `make`
 builds release 1.1 from the frozen sources, checks its definition file
 against the released checksum, applies the RTL and bench patches in `eco/`
 to a copy of the sources, and wires six spare cells of island `spare_00` on
