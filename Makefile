@@ -186,6 +186,42 @@ check: $(BUILD)/global/mgu.odb
 	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/global/mgu.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_spares.tcl
 
+# The floorplan check must fail on copies of the global placement database with one fault each, and name only that
+# fault: one standard cell's power pin taken off VDD, a VDD shape that touches no other, and rows from a floorplan
+# whose SRAM keep-out is 0 or whose halo arguments are left out.
+FLOORPLAN_FAULTS := $(BUILD)/floorplan_faults
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(BUILD)/global/mgu.odb
+	@rm -rf $(FLOORPLAN_FAULTS) && mkdir -p $(FLOORPLAN_FAULTS)
+	CHECK_DB=$(BUILD)/global/mgu.odb FAULT_DB=$(FLOORPLAN_FAULTS)/supply.odb FAULT_KIND=pin $(OPENROAD) \
+	  tests/flow/fault_supply.tcl > $(FLOORPLAN_FAULTS)/supply_fault.log
+	CHECK_DB=$(BUILD)/global/mgu.odb FAULT_DB=$(FLOORPLAN_FAULTS)/grid.odb FAULT_KIND=grid $(OPENROAD) \
+	  tests/flow/fault_supply.tcl > $(FLOORPLAN_FAULTS)/grid_fault.log
+	@for halo in zero unset; do \
+	  mkdir -p $(FLOORPLAN_FAULTS)/$$halo; \
+	  FAULT_DIR=$(FLOORPLAN_FAULTS)/$$halo FAULT_HALO=$$halo $(OPENROAD) tests/flow/fault_floorplan.tcl \
+	    > $(FLOORPLAN_FAULTS)/$$halo/floorplan.log 2>&1 || { tail -5 $(FLOORPLAN_FAULTS)/$$halo/floorplan.log; exit 1; }; \
+	  CHECK_DB=$(BUILD)/global/mgu.odb FAULT_ROWS=$(FLOORPLAN_FAULTS)/$$halo/rows.tsv FAULT_DB=$(FLOORPLAN_FAULTS)/$$halo.odb \
+	    $(OPENROAD) tests/flow/fault_rows.tcl > $(FLOORPLAN_FAULTS)/$$halo/rows.log 2>&1 || { tail -5 $(FLOORPLAN_FAULTS)/$$halo/rows.log; exit 1; }; \
+	done
+	@pin=$$(sed -n 's/^FAULT supply pin \([^ ]*\) taken off VDD$$/\1/p' $(FLOORPLAN_FAULTS)/supply_fault.log); \
+	[ -n "$$pin" ] || { echo "no supply pin was taken off VDD"; exit 1; }; \
+	status=0; \
+	for case in supply:"FAIL supply pin $$pin is on no net, expected VDD" grid:"FAIL VDD grid is not connected" \
+	    zero:"FAIL row at y = " unset:"FAIL row at y = "; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(FLOORPLAN_FAULTS)/$$name.log; \
+	  if CHECK_DB=$(FLOORPLAN_FAULTS)/$$name.odb CHECK_STAGE=global $(OPENROAD) tests/flow/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$name: the floorplan check passed"; status=1; \
+	  elif ! grep -qF "$$expected" $$log; then \
+	    echo "$$name: the floorplan check failed without naming the fault ($$log)"; status=1; \
+	  elif grep '^FAIL' $$log | grep -vF "$$expected" | grep -v '^FAIL [0-9]* more ' | grep -q .; then \
+	    echo "$$name: the floorplan check also failed on something else ($$log)"; status=1; \
+	  else \
+	    echo "$$name: floorplan check failed as it should: $$(grep -c '^FAIL' $$log) lines, first: $$(grep -m 1 -F "$$expected" $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
 early: $(BUILD)/global/mgu.odb
 	$(SIGNOFF) --early $(BUILD)/global/mgu.odb
 
@@ -456,6 +492,7 @@ signoff-base: finish views
 	$(SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) check-floorplan-faults || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL)/mgu.odb || status=1; \
 	exit $$status

@@ -44,9 +44,10 @@ set expected {
   a0 {south MY 0} b0 {south R0 1} a2 {south MY 2} b2 {south R0 3}
   a1 {north R180 0} b1 {north MX 1} a3 {north R180 2} b3 {north MX 3}
 }
-set halo_x [expr {1.0 * $dbu}]
-set halo_y [expr {1.08 * $dbu}]
+set halo_x [expr {int(round(1.0 * $dbu))}]
+set halo_y [expr {int(round(1.08 * $dbu))}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set macros [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -103,12 +104,74 @@ if {[dict exists $boxes a0] && abs([lindex [dict get $boxes a0] 0] - [$core xMin
 }
 
 # KEEP-OUTS
-# Global placement is not yet legal, so its cells may overlap a halo. The keep-outs are checked from detailed
-# placement on, and the final database's check holds them.
+# Every SRAM keeps out 1.0 um east and west and 1.08 um (four rows) north and south. The floorplan cuts the rows
+# there, so no cell can be placed in a keep-out: the rows must be the core's full rows less each keep-out, rounded
+# inwards to whole sites, with no piece shorter than ten sites. A keep-out of another size, or none, changes them.
+set row_min_sites 10
+set row_pieces [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set core_rows [expr {[$core dy] / $row_height}]
+set row_faults 0
+for {set index 0} {$index < $core_rows} {incr index} {
+  set bottom [expr {[$core yMin] + $index * $row_height}]
+  set top [expr {$bottom + $row_height}]
+  set blocked {}
+  dict for {bank sram} $boxes {
+    lassign $sram left sram_bottom right sram_top
+    if {$top > $sram_bottom - $halo_y && $bottom < $sram_top + $halo_y} {
+      lappend blocked [list [expr {$left - $halo_x}] [expr {$right + $halo_x}]]
+    }
+  }
+  set expected {}
+  set start [$core xMin]
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span block_left block_right
+    lappend expected [list $start $block_left]
+    set start [expr {max($start, $block_right)}]
+  }
+  lappend expected [list $start [$core xMax]]
+  set pieces {}
+  foreach piece $expected {
+    lassign $piece piece_left piece_right
+    set piece_left [expr {[$core xMin] + (($piece_left - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set piece_right [expr {[$core xMin] + (($piece_right - [$core xMin]) / $site_width) * $site_width}]
+    if {$piece_right - $piece_left >= $row_min_sites * $site_width} {
+      lappend pieces [list $piece_left $piece_right]
+    }
+  }
+  set actual [expr {[dict exists $row_pieces $bottom] ? [lsort -integer -index 0 [dict get $row_pieces $bottom]] : {}}]
+  if {$actual ne $pieces} {
+    incr row_faults
+    if {$row_faults <= 5} {
+      set show {}
+      foreach piece $actual {
+        lappend show [format "%.3f-%.3f" [um [lindex $piece 0]] [um [lindex $piece 1]]]
+      }
+      set want {}
+      foreach piece $pieces {
+        lappend want [format "%.3f-%.3f" [um [lindex $piece 0]] [um [lindex $piece 1]]]
+      }
+      fail [format "row at y = %.3f um spans {%s}, the SRAM keep-outs leave {%s}" [um $bottom] $show $want]
+    }
+  }
+}
+if {$row_faults > 5} {
+  fail "[expr {$row_faults - 5}] more rows differ from the SRAM keep-outs"
+}
+if {[dict size $row_pieces] > $core_rows} {
+  fail "rows outside the core's [expr {int($core_rows)}] row positions"
+}
+puts "rows checked against the SRAM keep-outs: [expr {int($core_rows)}] row positions, $row_faults differ"
+
+# Global placement is not yet legal, so its cells may overlap a keep-out. The cells are checked against the
+# keep-outs from detailed placement on, and the final database's check holds them.
 set intruders [dict create]
 set legal [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 if {!$legal} {
-  puts "keep-outs not checked: global placement is not legal"
+  puts "cells not checked against the keep-outs: global placement is not legal"
 }
 foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -201,11 +264,64 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set handle [open flow/place.tcl]
-set settings [read $handle]
-close $handle
-if {![regexp -line {^set_routing_layers -signal M2-M7 } $settings]} {
-  fail "placement does not estimate signals on M2 to M7"
+# SUPPLY GRID
+# Every shape of each supply net must connect to its pins. Before detailed placement the cells are off their rows, so
+# the grid's shapes alone are judged there, and the supply pins below.
+set grid_mode [expr {$legal ? {} : {-floorplanning}}]
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name {*}$grid_mode} connected] || $connected != 1} {
+    fail "$net_name grid is not connected: $connected"
+  }
+}
+
+# SUPPLY PINS
+# Every instance's power pin must be on VDD and its ground pin on VSS, from global placement on.
+set supply_pins 0
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], expected $wanted"
+      }
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail "[expr {$unconnected - 5}] more supply pins are not on their supply net"
+}
+if {$supply_pins == 0} {
+  fail "no supply pins found"
+}
+puts "supply pins checked: $supply_pins, $unconnected not on their supply net"
+
+# ROUTING LAYERS
+# Every stage that estimates or routes wires sets signals on M2 to M7 and the clock on M4 to M7, and no flow script
+# sets other layers.
+set layer_setting "set_routing_layers -signal M2-M7 -clock M4-M7"
+set layer_scripts {}
+foreach script [lsort [glob flow/*.tcl]] {
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  foreach line [regexp -all -inline -line {^\s*set_routing_layers.*$} $text] {
+    if {[string trim $line] ne $layer_setting} {
+      fail "$script sets other routing layers: [string trim $line]"
+    } else {
+      lappend layer_scripts [file tail $script]
+    }
+  }
+}
+foreach script {global_place.tcl place.tcl cts.tcl route.tcl} {
+  if {$script ni $layer_scripts} {
+    fail "flow/$script does not set '$layer_setting'"
+  }
 }
 
 # DATAPATH SLOTS

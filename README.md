@@ -248,6 +248,11 @@ Weaknesses known and not tested from the ports:
   The cause is read from the coordinates (the wire met the pin across a
   global routing cell edge from its access point), not from the router's
   source (`runs/route-16.rst`).
+* The clock tree stage writes its database before the hold buffers' supply
+  pins are joined to VDD and VSS; the routing stage joins them first. The
+  floorplan check, run at global placement and on the final databases,
+  names 5,144 such pins on the tree stage's database of route-19, which no
+  target checks.
 * The tree stage estimates clock arrival with wires on M5, and extraction
   moves short branches near the trunk less than long ones, so a register
   placed by estimate within 30 ps of the mean can read 34 ps from it after
@@ -265,11 +270,13 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     make synth           # Yosys, cells per unit in build/synth/units.rpt
     make global          # floorplan, scan swap, datapath columns, global placement, scan chains
     make place           # repair and detailed placement
-    make check           # floorplan, scan and SLVT targets on the global placement
+    make check           # floorplan, keep-outs, supply pins and grid, scan and SLVT targets on the global placement
     make cts route eco   # clock tree, routing, ECO on the routed database
     make finish views    # netlist, SPEF, GDS; hand-off views in build/handoff
     make check-final     # floorplan, spare-cell check and clock report on the final database
     make check-spares-fault   # the spare-cell check on a copy with one island removed: must fail
+    make check-floorplan-faults   # the floorplan check on copies of the global placement with a supply pin off
+                         # its net, a loose VDD shape, or rows cut without the SRAM keep-outs: each must fail
     make compare-base BASE_DB=A NEW_DB=B   # fails when anything below the routing differs
     make compare-base-faults BASE_DB=A     # the comparison on five altered copies: each must be caught
     make compare-gds BASE_GDS=A NEW_GDS=B  # layer by layer: metal and via layers listed, any other layer fails
@@ -293,7 +300,9 @@ the four-state run, the bench with bound checkers and the lane unit tests
 while the flow runs through global placement with the scan chains stitched,
 and beside them the bench of release 1.2 (`signoff run signoff/mgu_n1.toml
 --only design,bench` on the patched copy), then `signoff run --early` on the
-placed database, the floorplan check and the spare-cell check. Clean
+placed database, the floorplan check (which fails on a supply pin off its
+net, a grid shape not connected, or rows not cut to the SRAM keep-outs)
+and the spare-cell check. Clean
 clones with an empty HOME passed on this machine in 920 s (7b019dd, beside
 a sign-off run of the ECO) and in 1,045 s (a389d80, beside the router of a
 full build at 8 threads); the CI machine took 966 s for a0a9da5. No run of
