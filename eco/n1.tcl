@@ -100,7 +100,7 @@ foreach role {done_n done_kept done_next_n done_next read_value_10_n read_value_
 #   done_next_n  = OAI21(region_finished, done_kept, reset_n)
 #   done_next    = INV(done_next_n)                             reset_n & (region_finished | done_kept)
 #   read_value_10_new = OAI21(select_status_n, done_n, INV(read_value_10))
-# The flip-flop joins scan chain 16 between stalls_q[24] and stalls_q[25], which share its clock leaf.
+# The flip-flop joins scan chain 0 between stalls_q[24] and stalls_q[25], which share its clock leaf.
 set connections {
   spare_00_flop_0                            CLK  clock_leaf
   spare_00_flop_0                            D    done_next
