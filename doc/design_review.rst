@@ -340,8 +340,9 @@ of release 1.1 (run ``route-17``).
        straps west of x = 47 um did not reach, because a stack there would
        come 5 nm into the SRAM halo. That rail was fed at two points only,
        a flaw of the grid. Release 1.2 adds the seven stacks in metal.
-     - sign-off ``ir`` of run ``eco-02``: VDD 1.90% (1.94% in route-17),
-       VSS 2.07%; the trace in the ``eco-02`` record
+     - sign-off ``ir`` of runs ``eco-02`` and ``route-20`` (release 1.2):
+       VDD 1.90% (1.94% in route-17), VSS 2.07%; the trace in the
+       ``eco-02`` and release 1.2 records
    * - N3
      - The integration notes gave 2.7 ps for the error of the shortest
        clock-to-output arcs with ideal clock edges, from a development
@@ -350,6 +351,6 @@ of release 1.1 (run ``route-17``).
      - Measured with ``make ideal-edge`` (``tests/flow/ideal_edge.tcl``),
        the view against the block, both with ideal edges at ``clk`` and
        ``pclk``: 2.50 ps at SS (``apb_prdata[15]``) and 1.00 ps at FF
-       (``apb_prdata[31]``), equal in route-17 and ``eco-02``. The
+       (``apb_prdata[31]``), equal in route-17, ``eco-02`` and ``route-20``. The
        integration notes give these figures.
      - ``make ideal-edge``, run in ``make signoff``

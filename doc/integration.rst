@@ -11,7 +11,7 @@ run is named. Release 1.2 is the same layout with a metal-only change: STATUS
 gains DONE (bit 10), scan chain 0 gains one flip-flop, and seven via stacks
 join the grid under the north SRAM row. Its views are written by ``make n1``
 to ``build/n1/build/handoff``, and the figures that it changes are given
-below for run ``eco-02``.
+below for run ``route-20`` (commit ``f41f8a3``, release 1.2).
 
 Pins
 ----
@@ -215,7 +215,7 @@ outputs that the block does not have.
   shortest clock-to-output arcs read long at every output, by up to 2.50 ps
   at SS (``apb_prdata[15]``) and 1.00 ps at FF (``apb_prdata[31]``), and the
   other checks err on the safe side (``make ideal-edge`` on ``route-17`` and
-  ``eco-02``). A chip whose clock edges at the pins are sharper than a
+  ``route-20``). A chip whose clock edges at the pins are sharper than a
   BUFx2's therefore reads up to that much hold slack too much at the
   flip-flops that capture these outputs.
 * The setup arcs of ``rst_n`` and ``presetn`` hold the delay to the reset
@@ -237,7 +237,7 @@ Power
 * Supply pins are the M9 straps of VDD and VSS (VDD 9 straps from x 5.48 to 178.28 um, VSS 10 straps from x 3.08 to 197.48 um, 21.6 um apart, 1.6 um wide, over the full height).
 * Static drop within the macro is held to 3% of each rail, and run
   ``route-17`` reads 1.94% on VDD and 2.07% on VSS at 69.8 mW. Release 1.2
-  (run ``eco-02``) reads 1.90% on VDD, with the via stacks added under the
+  (run ``route-20``) reads 1.90% on VDD, with the via stacks added under the
   north SRAM row, and 2.07% on VSS. The chip's own drop comes on
   top, so the chip keeps the rest of its budget for the grid above M9.
 * 69.8 mW is the total at TT in the ``func`` mode, with activity from a

@@ -278,3 +278,23 @@ run that decided something is in this folder under the run's name.
      - 0 (router), sign-off DRC pass
      - 14,201 (59%), no cell changed
      - ``eco-02.rst``
+   * - route-19
+     - cc19e1e, ``make signoff`` from a clean clone with an empty build folder, 8 threads
+     - sign-off of releases 1.1 and 1.2: SIGNOFF PASS, 27 and 28 passed; released checksum rebuilt; every figure as in route-17 and eco-02
+     - +9.89
+     - 0
+     - +6.1 (1.1), +5.1 (1.2) (FF); +28.5 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%) after the tree
+     - ``release-1.2.rst``
+   * - route-20
+     - f41f8a3 (release 1.2), ``make signoff`` from a clean clone with an empty build folder, 8 threads
+     - sign-off of releases 1.1 and 1.2: SIGNOFF PASS, 27 and 28 passed; --release on the build: 29 (mgu_n1) and 28 (mgu) passed; released checksum rebuilt
+     - +9.89
+     - 0
+     - +6.1 (1.1), +5.1 (1.2) (FF); +28.5 (SS)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 14,201 (59%) after the tree
+     - ``release-1.2.rst``

@@ -8,16 +8,40 @@ normal maps, and returns every level on a second stream, bit-exact against
 its reference model. It is hardened on ASAP7 as one flat macro with eight
 256x32 SRAMs, for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-17/layout.png" alt="Routed MGU" width="480">
+<img src="runs/route-20/layout.png" alt="Routed MGU" width="480">
 
-Routed layout of run route-17 (release 1.1): SRAMs (dark) in two rows at the west edge,
+Routed layout of release 1.2 (run route-20): SRAMs (dark) in two rows at the west edge,
 the south row one corner column east of the clock and APB pins, the
 datapath columns of the four lanes (black) in the middle, the 26 spare-cell
 islands (lime), and registers coloured by unit (lanes red, green, blue and
 purple, decode orange, renormalization brown, encode pink, level buffers
 cyan); logic gates are grey.
 
-Release 1.1 is commit 6040193, signed off in run route-17: one
+Release 1.2 is commit f41f8a3, signed off in run route-20: one
+`make signoff` from a clean clone of that commit, with an empty build
+folder and an empty HOME, rebuilt release 1.1 from synthesis with the
+released definition file (same sha256), carried the metal-only change of
+release 1.2 into that database, and signed off both: SIGNOFF PASS for
+release 1.1 (`signoff/mgu.toml`, 27 checks passed) and for release 1.2
+(`signoff/mgu_n1.toml`, 28 checks passed, frozen and equiv among them), and
+the project's own checks passed (floorplan with keep-outs and supply pins,
+spare cells with the ECO's list, base-layer and GDS comparisons against
+release 1.1, clock report, four-state runs, scan shift, N1 mutants).
+`signoff run --release` on the same build folder also reported SIGNOFF
+PASS for both (29 checks passed for `signoff/mgu_n1.toml`, 28 for
+`signoff/mgu.toml`). Release 1.2 adds STATUS.DONE (bit 10), which shows that at
+least one region has ended since it was last cleared, where BUSY does not
+fall between regions that the source streams back to back (finding N1 of
+the design review; software then reads REGIONS for the count), and seven
+VDD via stacks under the north SRAM row (finding N2). `make` builds release
+1.1 from the frozen sources, checks its definition file against the
+released checksum, applies the RTL and bench patches in `eco/` to a copy of
+the sources, and wires six spare cells of island `spare_00` on the release
+1.1 database (`eco/n1.tcl`). No cell is added, removed, moved or resized,
+and only M1 to M6 and V1 to V5 change. The record is
+`runs/release-1.2.rst`.
+
+Release 1.1 stays released: commit 6040193, signed off in run route-17: one
 `make signoff` from a clean clone of that commit, with an empty build
 folder and an empty HOME, built the block and its hand-off views, the
 sign-off command reported SIGNOFF PASS (27 checks passed, none open), and
@@ -33,26 +57,6 @@ buffers out first. The RTL is that of release 1.0. The record is
 also passed sign-off and was first named release 1.1; it is superseded,
 since its skew at SS (61.9 ps) was over the plan's 60 ps and its CI took
 3,190 s.
-
-Release 1.2 is a metal-only change of release 1.1 and is not signed off
-yet. It adds STATUS.DONE (bit 10), which shows that at least one region has
-ended since it was last cleared, where BUSY does not fall between regions
-that the source streams back to back (finding N1 of the design review;
-software then reads REGIONS for the count), and seven VDD via stacks under
-the north SRAM row (finding N2). `make`
-builds release 1.1 from the frozen sources, checks its definition file
-against the released checksum, applies the RTL and bench patches in `eco/`
-to a copy of the sources, and wires six spare cells of island `spare_00` on
-the release 1.1 database (`eco/n1.tcl`). No cell is added, removed, moved
-or resized, and only M1 to M6 and V1 to V5 change. In the development run
-eco-02, on a copy of route-17's build, the ECO's sign-off configuration
-`signoff/mgu_n1.toml` reported SIGNOFF PASS (29 checks, frozen and equiv
-among them), `--release` on that build SIGNOFF PASS (30 checks), and the
-project's checks passed after the floorplan check was mended
-(`runs/eco-02.rst`). A clean clone of 41a507a rebuilt release 1.1 with
-the released definition file (same sha256) in 128 minutes. The release
-run, one `make signoff` from a clean clone, has not been made for the
-present commit.
 
 Release 1.0 stays released: commit d244843, signed off in run route-08: one
 `make signoff` from a clean clone of that commit built the block and its
@@ -104,25 +108,26 @@ brackets.
 | scan shift | every chain | 17 of 17 chains shift a random pattern on the final netlist | route-17, `make scan-shift` |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode | built and read back once | route-17, `make views` (`runs/release-1.1.rst`) |
 
-### Release 1.2 (development run eco-02)
+### Release 1.2 (run route-20)
 
 Every target of release 1.1 stays met. Figures that the ECO changed, or
 that release 1.2 adds:
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| metal-only change | no cell added, removed, moved or resized; base layers, pins and outline as in release 1.1 | 0, 0, 0, 0; frozen check 3 of 3; `BASE SAME` | eco-02 (sign-off `frozen`, `make compare-base`) |
-| masks | every layer below M1 unchanged | `GDS METAL ONLY`: M1 to M6 and V1 to V5 changed | eco-02, `make compare-gds` |
-| netlist against the new RTL | equivalent | equiv 6 of 6, rtl 7 of 7 (20 of 25,052 points by random cycles) | eco-02 (sign-off) |
-| N1 bench case | fails on release 1.1, passes on release 1.2, RTL and gate level | as required; mutants `done_stuck`, `clear_lost` and the release 1.1 RTL caught | eco-02 (sign-off bench and gatesim, `make n1-mutants`) |
-| setup at SS | met | +9.89 ps (as route-17) | eco-02 (sign-off) |
-| hold | met | +5.1 ps at FF (6.1 in route-17; the input budget's reference register moved, see the record), +16.3 ps at TT, +28.5 ps at SS | eco-02 (sign-off) |
-| clock insertion, skew at SS | at most 350 ps, 60 ps | 330.4 ps, 53.6 ps over 7,967 sinks | eco-02, `tests/flow/clock_report.tcl` |
-| static IR drop | 3% per rail | 1.90% VDD (1.94%), 2.07% VSS | eco-02 (sign-off) |
-| scan | every chain, DONE scanned | 17 of 17 chains, chain 0 498 flip-flops, 8,034 in all | eco-02, `make scan-shift`, floorplan check |
-| spare cells | used spares wired, the rest tied | 6 used in `spare_00`, 1,060 tied; fails with the list on release 1.1 | eco-02, `check_spares.tcl`, `make check-spares-used-fault` |
-| timing views | within 1 ps at SS and FF | 0.06 ps at SS, 0.12 ps at FF; LEF equal to release 1.1's | eco-02, `make views` |
-| ECO turnaround | | about 93 minutes from the release 1.1 database to sign-off | eco-02 |
+| metal-only change | no cell added, removed, moved or resized; base layers, pins and outline as in release 1.1 | 0, 0, 0, 0; frozen check 3 of 3; `BASE SAME` | route-20 (sign-off `frozen`, `make compare-base`) |
+| masks | every layer below M1 unchanged | `GDS METAL ONLY`: M1 to M6 and V1 to V5 changed | route-20, `make compare-gds` |
+| netlist against the new RTL | equivalent | equiv 6 of 6, rtl 7 of 7 (20 of 25,052 points by random cycles) | route-20 (sign-off) |
+| N1 bench case | fails on release 1.1, passes on release 1.2, RTL and gate level | as required; mutants `done_stuck`, `clear_lost` and the release 1.1 RTL caught | route-20 (sign-off bench and gatesim, `make n1-mutants`) |
+| setup at SS | met | +9.89 ps (as route-17) | route-20 (sign-off) |
+| hold | met | +5.1 ps at FF (6.1 in route-17; the input budget's reference register moved, see the record), +16.3 ps at TT, +28.5 ps at SS | route-20 (sign-off) |
+| clock insertion, skew at SS | at most 350 ps, 60 ps | 330.4 ps, 53.6 ps over 7,967 sinks | route-20, `tests/flow/clock_report.tcl` |
+| static IR drop | 3% per rail | 1.90% VDD (1.94%), 2.07% VSS | route-20 (sign-off) |
+| scan | every chain, DONE scanned | 17 of 17 chains, chain 0 498 flip-flops, 8,034 in all | route-20, `make scan-shift`, floorplan check |
+| spare cells | used spares wired, the rest tied | 6 used in `spare_00`, 1,060 tied; fails with the list on release 1.1 | route-20, `check_spares.tcl`, `make check-spares-used-fault` |
+| timing views | within 1 ps at SS and FF | 0.06 ps at SS, 0.12 ps at FF; LEF equal to release 1.1's | route-20, `make views` |
+| floorplan check from global placement (in CI) | keep-outs, supply pins and grid, routing layers | 453 of 453 rows as the SRAM keep-outs leave them, 174,190 supply pins on their nets, both grids connected; fails on each of four faulty copies | route-20, `make check`, `make check-floorplan-faults` |
+| ECO turnaround | | 47 minutes (ECO stage 13, finish 3, views 6, sign-off 17, checks 7; 93 in eco-02 on the earlier machine) from the release 1.1 database to sign-off | route-20 |
 
 ## Status
 
@@ -154,16 +159,10 @@ against 337.4 ps) and skew at SS (53.7 against 59.4 ps); M4 by the route-08
 record, which names the encode stage's operation behind the worst path.
 Of the findings N1 to N3 from the review of release 1.1, N3 is closed by
 `make ideal-edge` (2.50 ps at SS, 1.00 ps at FF), and N1 and N2 are fixed in
-release 1.2, which waits for its release run. The design review lists each
-with its test or run.
+release 1.2 (route-20). The design review lists each with its test or run.
 
 Open:
 
-* Release 1.2 is not signed off: the release run from a clean clone of the
-  present commit is still to be made (`--release` passed on the development
-  build of eco-02). A clean clone of 41a507a was started before the
-  floorplan check counted the used spare flip-flop, so its
-  `check-n1-final` fails.
 * Two figures outside the review's margin finding are a little worse than
   in route-08, both within their limits: the port skew at SS is 29.4 ps
   (29.2 ps; limit 47.2 ps), and the static IR drop is 2.07% on VSS
@@ -173,14 +172,11 @@ Open:
 * The clock meets the limits but not the plan's insertion target: 330.5 ps
   against 300 ps (limit 350), because the trunk from the corner pin is
   167.6 um long (the specification's clocking section gives the budget).
-* CI: a clean clone of be9a854 with an empty HOME passed `.ci/run` in
-  1,081 s on this machine beside two flow runs, and the CI machine passed
-  a0a9da5, the same flow, in 966 s (a clean clone of 62704d9: 726 s on
-  this machine alone), against 1,395 s for release 1.0 and
-  3,190 s (2,779 s on the CI machine) for 3b565d3. The timing-driven
-  placer's first timing step had taken the synthesis buffers out one by one
-  on one thread (run place-04); global placement now takes them out in one
-  pass first.
+* CI: the CI machine passed the CI of cc19e1e in 761 s and of a0a9da5 in
+  966 s, against 1,395 s for release 1.0 and 2,779 s for 3b565d3. The
+  timing-driven placer's first timing step had taken the synthesis buffers
+  out one by one on one thread (run place-04); global placement now takes
+  them out in one pass first.
 * `TEXELS_PER_CLOCK` = 4 is not implemented (review item R7); the RTL stops
   elaboration for any value but 2.
 * The planned size is the measured netlist (85,874 cells against about
@@ -188,9 +184,12 @@ Open:
   section on the planned size; the pending row `planned_size` stays open.
   It is a project row, so the sign-off command's release bars do not hold
   it.
-* A full build took 12,567 s in route-17, against 13,295 s in route-13 and
-  6,070 s in route-08. The stage times of route-08 were not kept, so they
-  are not compared stage by stage.
+* One `make signoff` of both releases took 7,109 s in route-20 and 6,565 s
+  in route-19, which overlapped for 47 minutes on the present machine
+  (routing 36.6 minutes of route-20). On the earlier machine a full build
+  of release 1.1 alone took 12,567 s in route-17, 13,295 s in route-13 and
+  6,070 s in route-08, so those figures are not compared with the present
+  ones.
 
 Open items of the sign-off stand in `signoff/pending`.
 
@@ -220,7 +219,7 @@ Weaknesses known and not tested from the ports:
 * The Liberty views carry the block's derates, fitted to its own slack at
   every port with a BUFx2 driving each input. With ideal edges at the pins
   the shortest clock-to-output arcs read long at every output, by up to
-  2.50 ps at SS and 1.00 ps at FF (`make ideal-edge`, route-17 and eco-02).
+  2.50 ps at SS and 1.00 ps at FF (`make ideal-edge`, route-17 and route-20).
 * Each output's second, shortest clock-to-output arc carries an SDF
   condition of the functional mode so that OpenSTA keeps it apart from the
   longest. Only OpenSTA has read it; another timer may merge or drop it.
@@ -232,8 +231,9 @@ Weaknesses known and not tested from the ports:
   anonymous, and holds each to its driver, so it stops on any other
   database. The logic is proved by the equiv and rtl checks, not by the
   script.
-* In eco-02 the router rewired the clock trunk nets `clk_trunk_08990` and
-  `clk_trunk_18989` beside the new via stacks. Hold at FF moved from +6.1
+* In release 1.2 (route-20, as in eco-02) the router rewired the clock
+  trunk nets `clk_trunk_08990` and `clk_trunk_18989` beside the new via
+  stacks. Hold at FF moved from +6.1
   to +5.1 ps because the port budget's reference register changed, not the
   path; insertion and skew moved by 0.1 ps.
 * The N1 bench case finds the clock in which a clearing write meets a
@@ -302,12 +302,11 @@ and beside them the bench of release 1.2 (`signoff run signoff/mgu_n1.toml
 --only design,bench` on the patched copy), then `signoff run --early` on the
 placed database, the floorplan check (which fails on a supply pin off its
 net, a grid shape not connected, or rows not cut to the SRAM keep-outs)
-and the spare-cell check. Clean
-clones with an empty HOME passed on this machine in 920 s (7b019dd, beside
-a sign-off run of the ECO) and in 1,045 s (a389d80, beside the router of a
-full build at 8 threads); the CI machine took 966 s for a0a9da5. No run of
-the present CI on an idle machine was made. Earlier: a clean clone of be9a854 passed in 1,081 s beside two flow
-runs, and a clean clone of 62704d9 in 726 s with no other run.
+and the spare-cell check. Clean clones with an empty HOME passed on the
+present machine in 490 s (f41f8a3, beside the router of run route-19) and
+in @CI_IDLE@; the CI machine took 761 s for cc19e1e. On the earlier
+machine, clean clones passed in 920 s (7b019dd, beside a sign-off run) and
+726 s (62704d9, alone).
 `build/` may be a link to a folder outside the repository.
 
 ## Layout of the repository
