@@ -304,7 +304,7 @@ placed database, the floorplan check (which fails on a supply pin off its
 net, a grid shape not connected, or rows not cut to the SRAM keep-outs)
 and the spare-cell check. Clean clones with an empty HOME passed on the
 present machine in 490 s (f41f8a3, beside the router of run route-19) and
-in @CI_IDLE@; the CI machine took 761 s for cc19e1e. On the earlier
+in 425 s (3e01a78, alone); the CI machine took 761 s for cc19e1e. On the earlier
 machine, clean clones passed in 920 s (7b019dd, beside a sign-off run) and
 726 s (62704d9, alone).
 `build/` may be a link to a folder outside the repository.
