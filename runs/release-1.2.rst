@@ -81,8 +81,8 @@ After the run, on the same build folder, side by side at 7 jobs each:
     SIGNOFF PASS mgu: 28 passed; not applicable: lock, frozen, antenna,
           rebuilt, levels, faults
 
-``lock`` is not applicable in a clone outside the project's workspace
-("there is no ../shared/lock, so nothing was compared"); ``record`` writes
+``lock`` is not applicable in a clone outside the project's workspace,
+where the locked limits it compares are not present; ``record`` writes
 the figures to ``runs/signoff.csv`` without comparing them, and the clone's
 file did not change.
 
@@ -212,7 +212,7 @@ to 06:08:47, at 8 jobs), and the views packaged again and the project's
 checks 7 minutes. The new RTL's synthesis for the equiv check, release 1.1's
 own sign-off and the checks that need no ECO database (``make n1-checks``)
 ran beside them, as ``make signoff`` runs the three at once. In eco-02, on
-the machine of the earlier session, the same steps took about 93 minutes.
+the earlier machine, the same steps took about 93 minutes.
 
 Stage times of the whole run (file times in the build folder): synthesis
 1.7 min, floorplan to spare cells 0.6 min, global placement 4.3 min,
